@@ -1,0 +1,222 @@
+Design review
+=============
+
+The plan was reviewed twice by reading, against the requirements, before the RTL was written. Each
+finding below names the case that fails, its severity, the fix now in the specification (or why there
+is none), and the testbench run or flow run that covers it. The result column says what that run
+showed, and is "not run" until it has been run.
+
+First review
+------------
+
+Ordinary operation
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - A store loses arbitration for any number of cycles and nothing at the pins shows when a read
+       of its word will see it.
+     - serious
+     - ``st_done`` pulses once a beat, in order, when the last lane is written; the interface states
+       which reads see which writes.
+     - bench ``stores`` (read at 0 to 4 cycles after ``st_done``, with and without copy contention)
+     - not run
+   * - R2
+     - Replay depth 1 with a registered ``st_ready`` accepts a beat every other cycle.
+     - serious
+     - Depth 2 is the smallest that keeps a beat a cycle; the sizing range starts there.
+     - bench ``stores`` (``store_warp_cycles``)
+     - not run
+   * - R3
+     - ``ret0`` wins bank 6 row 5, ``ret1`` and a store lane both want bank 7 row 5, and both are
+       merged in.
+     - serious
+     - Each merged requester is checked against every word already granted in the cycle.
+     - bench ``copy_cases``; slice model
+     - not run
+   * - R4
+     - "Conflict-free" was undefined at the bank pair; a pitch of 33 words replays half of each beat.
+     - serious
+     - Conflict-free means no two lanes in one bank pair on different rows; pitch 34 meets it.
+     - bench ``stores`` (stride 1, pitch 34, and pitch 33 as a figure)
+     - not run
+   * - R5
+     - One completion per copy would pulse before the copy's second sector is written.
+     - minor
+     - One pulse per sector; the load-store unit counts sectors by tag.
+     - bench ``copy_cases``
+     - not run
+   * - R6
+     - Read registers both at the pins and in the slices give a latency of 5 with no margin.
+     - minor
+     - No slice read registers; latency 3.
+     - bench ``reads`` (``read_latency_max_cycles``)
+     - not run
+   * - R7
+     - A 128-byte sector with row[2] = 1 crosses the middle whole, not half.
+     - minor
+     - Wording; the wire budget counts whole sectors.
+     - bench ``copy_cases``; trial global route
+     - not run
+
+Limits, errors and mode changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - A port accepts a sector at the edge that applies reset, then drops it with no tag.
+     - serious
+     - Every ready is forced low by its domain's synchronised reset.
+     - bench ``core_reset``, ``ring_reset``
+     - not run
+   * - E2
+     - Toggle handshakes lose the weights after an even number of writes and a core reset.
+     - serious
+     - Four-phase request and acknowledge, repeated continuously, both ends reset to idle.
+     - bench ``core_reset``, ``ring_reset``
+     - not run
+   * - E3
+     - A pending bit behind a closed clock gate survives a core reset and writes stale data.
+     - serious
+     - Every clock-gate enable is ORed with the domain's synchronised reset.
+     - bench ``core_reset``; four-state simulation
+     - not run
+   * - E4
+     - A weight of 0 starves a requester, and all weights 0 grant nothing.
+     - serious
+     - A field value w gives w+1 wins a turn; the longest wait is stated.
+     - bench ``mixed_zero``, ``mixed_max``; message model
+     - not run
+   * - E5
+     - Replay depth 1 fails the four-cycle store.
+     - serious
+     - As R2.
+     - bench ``stores``
+     - not run
+   * - E6
+     - Lockup latches in one direction only lose hold in ``shift``.
+     - minor
+     - A ``DLLx1`` at every change of clock domain in a chain, both directions.
+     - ``shift`` hold at the fast corner; scan shift simulation
+     - not run
+   * - E7
+     - A new beat passes an older queued lane on one word.
+     - minor
+     - Beats arbitrate in acceptance order; the next loads only when the head is done.
+     - bench ``stores``; message model
+     - not run
+   * - E8
+     - A sector with mask 0 has no pending bits and loses its tag.
+     - minor
+     - The port keeps a sector-valid bit, so the tag returns.
+     - bench ``copy_cases``
+     - not run
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - B1
+     - Store arbitration straight from the port register is about 1,030 to 1,100 ps at SS.
+     - serious
+     - The head beat's requests load into the slices a cycle earlier; arbitration reads slice
+       registers only.
+     - placed timing at SS with OCV (trial run record)
+     - not run
+   * - B2
+     - A whole sector a cycle needs about 2,570 wires at the middle against about 2,025 tracks.
+     - serious
+     - Half a sector a cycle per port, chosen so that at most eight words cross each way.
+     - trial global route (overflow and congestion map)
+     - not run
+   * - B3
+     - Centring the macro row leaves macro 0 half a channel.
+     - minor
+     - The row is offset so that every macro has a full channel.
+     - floorplan check
+     - not run
+   * - B4
+     - The ring slave does not fit the middle channel.
+     - minor
+     - It is placed at the top of the slice band under macros 7 and 8.
+     - floorplan check; layout picture
+     - not run
+   * - B5
+     - The unit count gives 26,000 to 35,000 cells against 52,000 planned.
+     - minor
+     - The plan carries a per-unit estimate; the measured gap is reported, never padded.
+     - first synthesis cell count (trial run record)
+     - not run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - ``rst_n`` falls just before an edge while a write register loads; its flops leave reset on
+       different sides of the edge and the macro writes a row that nobody addressed.
+     - serious
+     - Two ordinary flops follow the asynchronously cleared ones in each synchroniser, so the internal
+       reset asserts on a clock edge too.
+     - bench ``core_reset``; crossings check (reset scheme)
+     - not run
+   * - S2
+     - ``rd_en`` in the first cycle after ``rst_n`` rises is lost while the core is still in reset, and
+       a ring packet is lost while ``ring_rst_n`` is synchronised.
+     - serious
+     - ``rd_ready`` and ``ring_in_ready`` outputs and a ``ring_out_ready`` input; a transfer needs valid
+       and ready.
+     - bench ``core_reset``, ``ring_reset``
+     - not run
+   * - S3
+     - A read and a write of one row at one edge return old data only in the testbench's own macro
+       model; the real macro may return either, or a mixture.
+     - serious
+     - The slice substitutes the written words, so the read returns the new data; the testbench's macro
+       model returns neither old nor new data for such a read.
+     - bench ``reads``
+     - not run
+   * - S4
+     - A short core reset during a snapshot exchange clears the held counters while the ring captures
+       them.
+     - serious
+     - The core's snapshot register is not reset, and after a core reset the core holds its request low
+       for at least 40 cycles and until the acknowledge has fallen.
+     - bench ``core_reset``; ring slave unit simulation
+     - not run
