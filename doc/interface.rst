@@ -142,7 +142,9 @@ Read port
   can be read in one cycle, each at its own row, which is 128 bytes a cycle.
 * The row arrives three cycles later: a read taken in cycle 0 gives ``rd_valid[m]`` high and the row in
   ``rd_data[64m+63:64m]`` at the pins in cycle 3. Reads are never stalled.
-* While ``rd_valid[m]`` is low, bits 64m+63:64m of ``rd_data`` hold their last value.
+* While ``rd_valid[m]`` is low, bits 64m+63:64m of ``rd_data`` hold their last value. The one
+  exception is the first cycle of a core reset, in which a read that was due may load its row with
+  ``rd_valid[m]`` low.
 
 Visibility and order
 --------------------
@@ -184,9 +186,10 @@ Each macro has its own arbiter over three requesters: ``ret0``, ``ret1`` and the
 requester asks for one row of the macro at a time. The arbiter grants, in each cycle, a winner in
 weighted round-robin order and then, in round-robin order after the winner, every other requester
 whose words lie in the winner's row and overlap no word already granted in that cycle. A weight field
-w (WEIGHTS register) gives the requester w+1 wins a turn. A requester that asks for a row of a macro is
-granted in that macro within (w_a + 1) + (w_b + 1) cycles, where w_a and w_b are the other two
-requesters' weights, so within 32 cycles at any weights. A sector needs one grant in each macro it
+w (WEIGHTS register) gives the requester w+1 wins a turn, and a turn also ends when a lowered weight
+has already been used up. A requester that asks for a row of a macro loses at most
+(w_a + 1) + (w_b + 1) cycles in a row, where w_a and w_b are the other two requesters' weights, and is
+granted in the cycle after at the latest. At any weights it is therefore granted within 33 cycles. A sector needs one grant in each macro it
 writes, and a beat one grant for each distinct row that it writes in a macro.
 
 Losing requests wait in the block. Nothing is visible at the ports but the later completion and the
@@ -214,8 +217,10 @@ Bits       Field     Meaning
 ========== ========= =============================================================================
 
 A request (kind 0 or 1) whose node equals ``ring_in_node`` is answered in place: it leaves the block
-as a response of the same node and address, kind 2 or 3. Every other packet, responses included,
-leaves unchanged. Requests must carry error = 0.
+as a response of the same node and address, kind 2 or 3. A read response carries the register as it
+was before the edge that took the request, and a write acknowledge carries the written data. Every
+error response carries data 0. The error bit of a request is ignored. Every other packet, responses
+included, leaves unchanged.
 
 Registers
 ~~~~~~~~~
@@ -232,17 +237,20 @@ Address Name                Type Reset   Contents
 ======= =================== ==== ======= ==========================================================
 
 The counters are kept in the core, count modulo 2^32, and are cleared by a core reset. The ring reads
-a snapshot of them, which the core sends again every few ring cycles, so a counter read may be some
-hundreds of core cycles old. A new ``WEIGHTS`` value reaches the arbiters within 10 ring cycles, and
-``STATUS[1]`` then reads 1. A write to a read-only or unknown address writes nothing and returns
+a snapshot of them, which the core sends again after every exchange, so a counter read is at most
+150 ns old. Until the first snapshot after a ring reset has arrived (``STATUS[0]`` = 0) the counters
+read 0. A new ``WEIGHTS`` value reaches the arbiters within 10 ring cycles. ``STATUS[1]`` sets when the
+core acknowledges an exchange that started after the last ``WEIGHTS`` write, and a write or a ring
+reset clears it. A write to a read-only or unknown address writes nothing and returns
 error = 1, and a read of an unknown address returns 0 with error = 1.
 
 Resets
 ------
 
 Each reset input is synchronised in its own domain. The block enters and leaves reset on edges of the
-domain's clock: the internal reset asserts at most three edges after the pin falls and releases four
-edges after it rises.
+domain's clock: the internal reset asserts at the second edge after the pin falls and releases at the
+fourth edge after it rises. A pulse on the pin shorter than a cycle still gives at least two cycles of
+reset.
 
 * No port takes a transfer while the logic behind it is in reset: ``retN_ready``, ``st_ready`` and
   ``rd_ready`` are low while the core is in reset, and ``ring_in_ready`` and ``ring_out_valid`` while the

@@ -1,0 +1,1292 @@
+module smem_tb;
+
+  // Delays are in picoseconds because Verilator rounds a delay to the time unit
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  localparam logic [4:0] NODE = 5'd19;
+  localparam int COPY_LATENCY = 5;
+  localparam int COPY_LATENCY_LIMIT = 6;
+  localparam int STORE_DONE_LATENCY = 4;
+  localparam int STORE_WARP_LIMIT = 4;
+  localparam int WATCHDOG_CYCLES = 60000;
+
+  localparam logic [7:0] WEIGHTS = 8'h00;
+  localparam logic [7:0] CONFLICTS_RET0 = 8'h01;
+  localparam logic [7:0] STATUS = 8'h04;
+
+  // CLOCKS AND RESETS
+  real  period_ns = 1.0;
+  real  clock_period = 1000.0;
+  real  ring_half_period = 5005.0;           // slightly off 10 ns so that the two clocks drift
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clock_period = period_ns * 1000.0;
+    forever #(clock_period / 2) clk = ~clk;
+  end
+
+  initial begin
+    // The offset keeps ring edges off every core-side event time
+    #3317;
+    forever #(ring_half_period) ring_clk = ~ring_clk;
+  end
+
+  // PINS
+  logic [1:0]         ret_valid = '0;
+  logic [1:0][1023:0] ret_data = '0;
+  logic [1:0][31:0]   ret_mask = '0;
+  logic [1:0][6:0]    ret_row = '0;
+  logic [1:0][1:0]    ret_swizzle = '0;
+  logic [1:0][7:0]    ret_tag = '0;
+  logic [1:0]         ret_ready;
+  logic [1:0]         cpl_valid;
+  logic [1:0][7:0]    cpl_tag;
+
+  logic               st_valid = 0;
+  logic [7:0]         st_lane_en = '0;
+  logic [95:0]        st_addr = '0;
+  logic [255:0]       st_data = '0;
+  logic               st_ready;
+  logic               st_done;
+
+  logic [15:0]        rd_en = '0;
+  logic [111:0]       rd_row = '0;
+  logic               rd_ready;
+  logic [1023:0]      rd_data;
+  logic [15:0]        rd_valid;
+
+  logic               ring_in_valid = 0;
+  logic [47:0]        ring_in_packet = '0;
+  logic               ring_in_ready;
+  logic               ring_out_valid;
+  logic               ring_out_ready = 1;
+  logic [47:0]        ring_out_packet;
+
+  logic               scan_en = 0;
+  logic [15:0]        scan_in = '0;
+  logic [15:0]        scan_out;
+
+  // DESIGN
+  smem dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .ret0_valid     (ret_valid[0]),
+    .ret0_ready     (ret_ready[0]),
+    .ret0_data      (ret_data[0]),
+    .ret0_mask      (ret_mask[0]),
+    .ret0_row       (ret_row[0]),
+    .ret0_swizzle   (ret_swizzle[0]),
+    .ret0_tag       (ret_tag[0]),
+    .cpl0_valid     (cpl_valid[0]),
+    .cpl0_tag       (cpl_tag[0]),
+    .ret1_valid     (ret_valid[1]),
+    .ret1_ready     (ret_ready[1]),
+    .ret1_data      (ret_data[1]),
+    .ret1_mask      (ret_mask[1]),
+    .ret1_row       (ret_row[1]),
+    .ret1_swizzle   (ret_swizzle[1]),
+    .ret1_tag       (ret_tag[1]),
+    .cpl1_valid     (cpl_valid[1]),
+    .cpl1_tag       (cpl_tag[1]),
+    .st_valid       (st_valid),
+    .st_ready       (st_ready),
+    .st_lane_en     (st_lane_en),
+    .st_addr        (st_addr),
+    .st_data        (st_data),
+    .st_done        (st_done),
+    .rd_en          (rd_en),
+    .rd_row         (rd_row),
+    .rd_ready       (rd_ready),
+    .rd_data        (rd_data),
+    .rd_valid       (rd_valid),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_ready  (ring_in_ready),
+    .ring_in_packet (ring_in_packet),
+    .ring_in_node   (NODE),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_ready (ring_out_ready),
+    .ring_out_packet(ring_out_packet)
+  );
+
+  // REFERENCE MODEL
+  smem_model u_model (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ret_valid      (ret_valid),
+    .ret_ready      (ret_ready),
+    .ret_data       (ret_data),
+    .ret_mask       (ret_mask),
+    .ret_row        (ret_row),
+    .ret_swizzle    (ret_swizzle),
+    .ret_tag        (ret_tag),
+    .cpl_valid      (cpl_valid),
+    .cpl_tag        (cpl_tag),
+    .st_valid       (st_valid),
+    .st_ready       (st_ready),
+    .st_lane_en     (st_lane_en),
+    .st_addr        (st_addr),
+    .st_data        (st_data),
+    .st_done        (st_done),
+    .rd_en          (rd_en),
+    .rd_row         (rd_row),
+    .rd_ready       (rd_ready),
+    .rd_data        (rd_data),
+    .rd_valid       (rd_valid),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_ready  (ring_in_ready),
+    .ring_in_packet (ring_in_packet),
+    .ring_in_node   (NODE),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_ready (ring_out_ready),
+    .ring_out_packet(ring_out_packet)
+  );
+
+  function automatic void fail(string message);
+    u_model.fail(message);
+  endfunction
+
+  // RANDOM NUMBERS
+  logic [31:0] random_state = 32'h2545f491;
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % 32'(limit));
+  endfunction
+
+  // STIMULUS QUEUES
+  typedef struct packed {
+    logic [1023:0] data;
+    logic [31:0]   mask;
+    logic [6:0]    row;
+    logic [1:0]    swizzle;
+    logic [7:0]    tag;
+  } sector_t;
+
+  typedef struct packed {
+    logic [7:0]   lane_enable;
+    logic [95:0]  address;
+    logic [255:0] data;
+  } beat_t;
+
+  sector_t    sector_queue [2][$];
+  beat_t      beat_queue [$];
+  logic [6:0] read_queue [16][$];
+  logic [7:0] next_tag [2] = '{8'd0, 8'd0};
+
+  function automatic sector_t make_sector(int port, int row, logic [1:0] swizzle, logic [31:0] mask);
+    sector_t sector;
+    for (int w = 0; w < 32; w++)
+      sector.data[32 * w +: 32] = random32();
+    sector.mask = mask;
+    sector.row = 7'(row);
+    sector.swizzle = swizzle;
+    sector.tag = next_tag[port];
+    next_tag[port] = next_tag[port] + 8'd1;
+    return sector;
+  endfunction
+
+  function automatic void push_sector(int port, int row, logic [1:0] swizzle, logic [31:0] mask);
+    sector_queue[port].push_back(make_sector(port, row, swizzle, mask));
+  endfunction
+
+  function automatic logic [11:0] word_address(int row, int bank);
+    return {7'(row), 5'(bank)};
+  endfunction
+
+  function automatic void push_beat(logic [7:0] lane_enable, logic [95:0] address);
+    beat_t beat;
+    beat.lane_enable = lane_enable;
+    beat.address = address;
+    for (int lane = 0; lane < 8; lane++)
+      beat.data[32 * lane +: 32] = random32();
+    beat_queue.push_back(beat);
+  endfunction
+
+  function automatic void push_read(int macro, int row);
+    read_queue[macro].push_back(7'(row));
+  endfunction
+
+  function automatic void push_row_read(int row);
+    for (int m = 0; m < 16; m++)
+      push_read(m, row);
+  endfunction
+
+  // CORE DRIVER
+  // Inputs change a quarter period after the rising edge; the model samples at the falling edge.
+  always begin
+    @(posedge clk);
+    #(clock_period * 0.25);
+    for (int p = 0; p < 2; p++)
+      if (sector_queue[p].size() != 0) begin
+        ret_valid[p] = 1;
+        ret_data[p] = sector_queue[p][0].data;
+        ret_mask[p] = sector_queue[p][0].mask;
+        ret_row[p] = sector_queue[p][0].row;
+        ret_swizzle[p] = sector_queue[p][0].swizzle;
+        ret_tag[p] = sector_queue[p][0].tag;
+        if (ret_ready[p])
+          void'(sector_queue[p].pop_front());
+      end else begin
+        ret_valid[p] = 0;
+      end
+
+    if (beat_queue.size() != 0) begin
+      st_valid = 1;
+      st_lane_en = beat_queue[0].lane_enable;
+      st_addr = beat_queue[0].address;
+      st_data = beat_queue[0].data;
+      if (st_ready)
+        void'(beat_queue.pop_front());
+    end else begin
+      st_valid = 0;
+    end
+
+    for (int m = 0; m < 16; m++)
+      if (read_queue[m].size() != 0) begin
+        rd_en[m] = 1;
+        rd_row[7 * m +: 7] = read_queue[m][0];
+        if (rd_ready)
+          void'(read_queue[m].pop_front());
+      end else begin
+        rd_en[m] = 0;
+      end
+  end
+
+  // BACKGROUND TRAFFIC
+  bit traffic_on = 0;
+  bit traffic_copy [2] = '{0, 0};
+  bit traffic_full = 1;
+  bit traffic_swizzle = 1;
+  int traffic_row_first = 0;
+  int traffic_row_count = 128;
+  int traffic_store_percent = 0;
+  int traffic_read_percent = 0;
+
+  function automatic logic [31:0] random_mask();
+    int choice = random_below(10);
+    if (traffic_full || choice < 3)
+      return '1;
+    if (choice == 3)
+      return '0;
+    return random32();
+  endfunction
+
+  function automatic int random_row();
+    return traffic_row_first + random_below(traffic_row_count);
+  endfunction
+
+  function automatic void random_beat();
+    logic [7:0] lanes = random_below(4) == 0 ? 8'hff : 8'(random32());
+    logic [95:0] address;
+    for (int lane = 0; lane < 8; lane++)
+      if (lane != 0 && random_below(10) == 0)
+        address[12 * lane +: 12] = address[12 * (lane - 1) +: 12];
+      else
+        address[12 * lane +: 12] = word_address(random_row(), random_below(32));
+    push_beat(lanes, address);
+  endfunction
+
+  always begin
+    @(posedge clk);
+    #(clock_period * 0.15);
+    if (traffic_on) begin
+      for (int p = 0; p < 2; p++)
+        if (traffic_copy[p] && sector_queue[p].size() < 2)
+          push_sector(p, random_row(), traffic_swizzle ? 2'(random_below(4)) : 2'd0, random_mask());
+      if (beat_queue.size() < 2 && random_below(100) < traffic_store_percent)
+        random_beat();
+      for (int m = 0; m < 16; m++)
+        if (read_queue[m].size() == 0 && random_below(100) < traffic_read_percent)
+          push_read(m, random_row());
+    end
+  end
+
+  function automatic void traffic_setup(bit ret0, bit ret1, bit full, int row_first, int row_count,
+                                        int store_percent, int read_percent);
+    traffic_copy[0] = ret0;
+    traffic_copy[1] = ret1;
+    traffic_full = full;
+    traffic_swizzle = 1;
+    traffic_row_first = row_first;
+    traffic_row_count = row_count;
+    traffic_store_percent = store_percent;
+    traffic_read_percent = read_percent;
+    traffic_on = 1;
+  endfunction
+
+  // RING DRIVER
+  logic [47:0] ring_queue [$];
+  int ring_pushed = 0;
+  int ring_taken = 0;
+  bit ring_backpressure = 0;
+  bit ring_stream = 0;
+
+  function automatic logic [47:0] ring_packet(logic [4:0] node, logic [1:0] kind, logic error,
+                                              logic [7:0] address, logic [31:0] data);
+    return {node, kind, error, address, data};
+  endfunction
+
+  function automatic logic [47:0] foreign_packet();
+    logic [4:0] node = 5'(random32());
+    logic [1:0] kind = 2'(random32());
+    if (node == NODE && kind < 2'd2)
+      node = node + 5'd1;
+    return ring_packet(node, kind, 1'(random32()), 8'(random32()), random32());
+  endfunction
+
+  always begin
+    @(posedge ring_clk);
+    #2500;
+    ring_out_ready = ring_backpressure ? random_below(10) >= 4 : 1'b1;
+    if (ring_stream && ring_queue.size() < 2) begin
+      ring_queue.push_back(random_below(2) == 0 ? foreign_packet() : ring_packet(NODE, 2'd0, 1'b0, WEIGHTS, '0));
+      ring_pushed++;
+    end
+    if (ring_queue.size() != 0) begin
+      ring_in_valid = 1;
+      ring_in_packet = ring_queue[0];
+      if (ring_in_ready) begin
+        void'(ring_queue.pop_front());
+        ring_taken++;
+      end
+    end else begin
+      ring_in_valid = 0;
+    end
+  end
+
+  // TEST HELPERS
+  task automatic step(int cycles = 1);
+    repeat (cycles) begin
+      @(posedge clk);
+      #(clock_period * 0.1);
+    end
+  endtask
+
+  function automatic void section(string name);
+    $display("cycle %0d: %s", u_model.cycle, name);
+  endfunction
+
+  function automatic bit queues_empty();
+    bit empty = sector_queue[0].size() == 0 && sector_queue[1].size() == 0 && beat_queue.size() == 0;
+    for (int m = 0; m < 16; m++)
+      if (read_queue[m].size() != 0)
+        empty = 0;
+    return empty;
+  endfunction
+
+  task automatic wait_idle(int limit = 3000);
+    int start = u_model.cycle;
+    while (!queues_empty() || u_model.busy() != 0) begin
+      step();
+      if (u_model.cycle - start > limit) begin
+        fail($sformatf("work still in flight %0d cycles after it was queued", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_queues(int limit = 3000);
+    int start = u_model.cycle;
+    while (!queues_empty()) begin
+      step();
+      if (u_model.cycle - start > limit) begin
+        fail($sformatf("transfers not accepted within %0d cycles (ret0 %0d ret1 %0d store %0d queued, ready %b %b %b %b)", limit,
+                       sector_queue[0].size(), sector_queue[1].size(), beat_queue.size(), ret_ready[0], ret_ready[1], st_ready, rd_ready));
+        return;
+      end
+    end
+  endtask
+
+  task automatic traffic_stop();
+    traffic_on = 0;
+    wait_idle();
+  endtask
+
+  task automatic ring_access(logic [47:0] packet, output logic [47:0] response, output bit dropped);
+    int seq = ring_pushed;
+    int start = u_model.cycle;
+    ring_queue.push_back(packet);
+    ring_pushed++;
+    response = '0;
+    dropped = 1;
+    while (ring_taken <= seq) begin
+      step();
+      if (u_model.cycle - start > 4000) begin
+        fail($sformatf("ring packet %012h not accepted", packet));
+        return;
+      end
+    end
+    while (!u_model.ring_result.exists(seq) && !u_model.ring_dropped.exists(seq)) begin
+      step();
+      if (u_model.cycle - start > 4000) begin
+        fail($sformatf("no ring response to packet %012h", packet));
+        return;
+      end
+    end
+    dropped = u_model.ring_dropped.exists(seq);
+    if (!dropped)
+      response = u_model.ring_result[seq];
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [31:0] data);
+    logic [47:0] response;
+    bit dropped;
+    ring_access(ring_packet(NODE, 2'd0, 1'b0, address, '0), response, dropped);
+    data = response[31:0];
+    if (dropped)
+      fail($sformatf("ring read of register %02h dropped outside a ring reset", address));
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [31:0] data);
+    logic [47:0] response;
+    bit dropped;
+    ring_access(ring_packet(NODE, 2'd1, 1'b0, address, data), response, dropped);
+    if (dropped)
+      fail($sformatf("ring write of register %02h dropped outside a ring reset", address));
+  endtask
+
+  task automatic read_counters(output logic [31:0] counters [3]);
+    for (int r = 0; r < 3; r++)
+      ring_read(CONFLICTS_RET0 + 8'(r), counters[r]);
+  endtask
+
+  // A new WEIGHTS value is in the arbiters within 10 ring cycles, and STATUS[1] then reads 1
+  task automatic wait_weights_taken();
+    logic [31:0] status;
+    repeat (10) @(posedge ring_clk);
+    step();
+    ring_read(STATUS, status);
+    if (!status[1])
+      fail("STATUS[1] not set 10 ring cycles after a WEIGHTS write");
+  endtask
+
+  // The longest wait is checked against the weights once the core holds them
+  function automatic void open_loss_limits();
+    for (int r = 0; r < 3; r++)
+      u_model.loss_limit[r] = 32;
+  endfunction
+
+  task automatic write_weights(logic [3:0] ret0, logic [3:0] ret1, logic [3:0] store);
+    open_loss_limits();
+    ring_write(WEIGHTS, {20'b0, store, ret1, ret0});
+    wait_weights_taken();
+    u_model.loss_limit[0] = int'(ret1) + int'(store) + 2;
+    u_model.loss_limit[1] = int'(ret0) + int'(store) + 2;
+    u_model.loss_limit[2] = int'(ret0) + int'(ret1) + 2;
+  endtask
+
+  // Store weight check. After one lone ret0 grant the pointer of slice 0 is known; then a beat with
+  // eight rows in slice 0 competes with a one-word copy into slice 0 accepted a cycle later. With a
+  // store weight of 8 or more the beat keeps the grant until it is done, with 0 the copy wins at once.
+  int weight_check_row = 100;
+
+  task automatic check_store_weight(bit heavy, string label);
+    logic [95:0] address;
+    int start;
+    int beat;
+    int sector;
+    bit store_first;
+    int row = weight_check_row;
+    weight_check_row = weight_check_row == 100 ? 110 : 100;
+
+    wait_idle();
+    push_sector(0, row + 9, 2'd0, 32'h1);
+    wait_idle();
+
+    for (int lane = 0; lane < 8; lane++)
+      address[12 * lane +: 12] = word_address(row + lane, lane & 1);
+    push_beat(8'hff, address);
+    start = u_model.cycle;
+    step();
+    push_sector(0, row + 8, 2'd0, 32'h1);
+    wait_idle();
+
+    beat = u_model.last_item(2);
+    sector = u_model.last_item(0);
+    if (u_model.accept_of(2, beat) != start || u_model.accept_of(0, sector) != start + 1)
+      fail($sformatf("%s: weight check transfers accepted in cycles %0d and %0d, not %0d and %0d",
+                     label, u_model.accept_of(2, beat), u_model.accept_of(0, sector), start, start + 1));
+    store_first = u_model.done_of(2, beat) < u_model.done_of(0, sector);
+    $display("%s: st_done in cycle %0d, cpl0 in cycle %0d (store weight %s)", label,
+             u_model.done_of(2, beat) - start, u_model.done_of(0, sector) - start, heavy ? "15" : "0");
+    if (store_first != heavy)
+      fail($sformatf("%s: slice 0 arbitration does not follow a store weight of %s (E2)", label, heavy ? "15" : "0"));
+  endtask
+
+  // Reads every macro of one row every cycle for a number of cycles
+  task automatic read_row_cycles(int row, int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      for (int m = 0; m < 16; m++)
+        if (read_queue[m].size() < 2)
+          push_read(m, row);
+      step();
+    end
+  endtask
+
+  task automatic read_sweep(int row_first, int rows);
+    for (int r = row_first; r < row_first + rows; r++)
+      push_row_read(r);
+    wait_idle();
+  endtask
+
+  task automatic fill_rows(int row_first, int rows);
+    for (int r = row_first; r < row_first + rows; r++)
+      push_sector(r & 1, r, 2'd0, '1);
+    wait_idle();
+  endtask
+
+  task automatic store_warp(string label, int base, int pitch, output int span);
+    int warp_first_item;
+    int accept_span;
+    int done_span;
+    int last;
+    wait_idle();
+    warp_first_item = u_model.last_item(2) + 1;
+    for (int beat = 0; beat < 4; beat++) begin
+      logic [95:0] address;
+      for (int lane = 0; lane < 8; lane++)
+        address[12 * lane +: 12] = 12'(base + pitch * (8 * beat + lane));
+      push_beat(8'hff, address);
+    end
+    wait_idle();
+    last = u_model.last_item(2);
+    accept_span = u_model.accept_of(2, last) - u_model.accept_of(2, warp_first_item) + 1;
+    done_span = u_model.done_of(2, last) - u_model.done_of(2, warp_first_item) + 1;
+    span = accept_span > done_span ? accept_span : done_span;
+    $display("%s: 32-thread store accepted over %0d cycles, st_done over %0d cycles, first st_done %0d cycles after acceptance",
+             label, accept_span, done_span, u_model.done_of(2, warp_first_item) - u_model.accept_of(2, warp_first_item));
+  endtask
+
+  // Largest acceptance-to-completion time of the sectors of a port from an item on
+  function automatic int worst_latency(int port, int first_item);
+    int worst = 0;
+    for (int item = first_item; item <= u_model.last_item(port); item++)
+      if (u_model.done_of(port, item) - u_model.accept_of(port, item) > worst)
+        worst = u_model.done_of(port, item) - u_model.accept_of(port, item);
+    return worst;
+  endfunction
+
+  // Per-port first transfer after a core reset must fall in the first cycle that its ready is high
+  task automatic check_first_access(string label);
+    string names [4] = '{"ret0", "ret1", "st", "rd"};
+    int start = u_model.cycle;
+    for (int p = 0; p < 4; p++) begin
+      while (u_model.port_accept_cycle[p] < 0 && u_model.cycle - start < 100)
+        step();
+      if (u_model.port_ready_cycle[p] < 0 || u_model.port_accept_cycle[p] != u_model.port_ready_cycle[p])
+        fail($sformatf("%s: %s ready rose in cycle %0d but the held transfer was accepted in cycle %0d",
+                       label, names[p], u_model.port_ready_cycle[p], u_model.port_accept_cycle[p]));
+    end
+  endtask
+
+  task automatic core_reset(int cycles);
+    #(clock_period * 0.37);
+    rst_n = 0;
+    step(cycles);
+    #(clock_period * 0.21);
+    rst_n = 1;
+  endtask
+
+  // The core leaves reset four edges after rst_n rises and has the weights 10 ring cycles later
+  task automatic wait_weights_after_core_reset();
+    step(4);
+    repeat (10) @(posedge ring_clk);
+    step();
+  endtask
+
+  // RUNS
+  task automatic run_copy_workload();
+    int start;
+    int stop;
+    int first;
+    int last;
+    longint bytes;
+    real rate;
+
+    traffic_setup(1, 1, 1, 0, 128, 0, 50);
+    start = u_model.cycle;
+    step(3200);
+    stop = u_model.cycle;
+    traffic_stop();
+
+    // Steady-state window from the first completion after warm-up to the last before the stop
+    first = -1;
+    last = -1;
+    bytes = 0;
+    for (int i = 0; i < u_model.completion_cycle.size(); i++) begin
+      int when = u_model.completion_cycle[i];
+      if (when < start + 200 || when > stop)
+        continue;
+      if (first < 0)
+        first = when;
+      if (when > first)
+        bytes += longint'(u_model.completion_bytes[i]);
+      last = when;
+    end
+    rate = last > first ? real'(bytes) / real'(last - first) : 0.0;
+    $display("copy workload: %0d sectors accepted in %0d cycles, %0d bytes committed in cycles %0d to %0d",
+             u_model.item_accept[0].size() + u_model.item_accept[1].size(), stop - start, bytes, first, last);
+    $display("FIGURE copy_write_bytes_per_cycle %0.2f", rate);
+  endtask
+
+  task automatic run_copy_cases();
+    int latency [2];
+    int figure;
+
+    section("Copy latency without contention");
+    for (int p = 0; p < 2; p++) begin
+      int item;
+      wait_idle();
+      push_sector(p, 3 + p, 2'd0, '1);
+      wait_idle();
+      item = u_model.last_item(p);
+      latency[p] = u_model.done_of(p, item) - u_model.accept_of(p, item);
+      $display("copy latency ret%0d: %0d cycles", p, latency[p]);
+      if (latency[p] != COPY_LATENCY)
+        fail($sformatf("ret%0d copy latency %0d cycles, specification %0d (limit %0d)", p, latency[p], COPY_LATENCY, COPY_LATENCY_LIMIT));
+    end
+    figure = latency[0] > latency[1] ? latency[0] : latency[1];
+    $display("FIGURE copy_latency_cycles %0d", figure);
+
+    section("A port offered sectors without contention takes one every two cycles");
+    for (int both = 0; both < 3; both++) begin
+      int first [2];
+      wait_idle();
+      for (int p = 0; p < 2; p++)
+        first[p] = u_model.last_item(p) + 1;
+      for (int i = 0; i < 8; i++) begin
+        if (both != 1)
+          push_sector(0, 24 + (i & 1), 2'd0, both == 2 ? 32'h0000_ffff : '1);
+        if (both != 0)
+          push_sector(1, 24 + (i & 1), 2'd0, both == 2 ? 32'hffff_0000 : '1);
+      end
+      wait_idle();
+      for (int p = 0; p < 2; p++)
+        for (int item = first[p] + 1; item <= u_model.last_item(p); item++)
+          if (u_model.accept_of(p, item) - u_model.accept_of(p, item - 1) != 2)
+            fail($sformatf("ret%0d without contention took sectors %0d cycles apart, specification 2",
+                           p, u_model.accept_of(p, item) - u_model.accept_of(p, item - 1)));
+    end
+
+    section("Every swizzle mode at every row[2:0]");
+    for (int swizzle = 0; swizzle < 4; swizzle++)
+      for (int r = 8; r < 16; r++)
+        push_sector(r & 1, r + 8 * swizzle, 2'(swizzle), '1);
+    wait_idle();
+    read_sweep(8, 32);
+
+    section("R3: ret0 on bank 6 and ret1 on bank 7 of row 5, and a store lane on bank 7 row 5");
+    for (int offset = 0; offset < 3; offset++) begin
+      wait_idle();
+      fork
+        read_row_cycles(5, 24);
+        begin
+          push_sector(0, 5, 2'd0, 32'h40);
+          push_sector(1, 5, 2'd0, 32'h80);
+          step(offset);
+          push_beat(8'h01, {84'b0, word_address(5, 7)});
+        end
+      join
+      wait_idle();
+    end
+
+    section("R5: sectors of one copy share a tag, and each is readable once its completion shows");
+    wait_idle();
+    fork
+      begin
+        for (int i = 0; i < 8; i++)
+          read_row_cycles(20 + (i & 3), 5);
+      end
+      begin
+        for (int i = 0; i < 4; i++) begin
+          sector_t sector = make_sector(0, 20 + i, 2'(i), '1);
+          sector.tag = 8'd7;
+          sector_queue[0].push_back(sector);
+          sector = make_sector(1, 23 - i, 2'(3 - i), '1);
+          sector.tag = 8'd9;
+          sector_queue[1].push_back(sector);
+        end
+      end
+    join
+    wait_idle();
+
+    section("R7: 128 B swizzle on rows with row[2] = 1, both ports at once");
+    for (int i = 0; i < 16; i++) begin
+      push_sector(0, 4 + 8 * (i & 7) + (i >> 3), 2'd3, '1);
+      push_sector(1, 6 + 8 * (i & 7) + (i >> 3), 2'd3, '1);
+    end
+    wait_idle();
+    for (int i = 0; i < 8; i++) begin
+      push_row_read(4 + 8 * i);
+      push_row_read(5 + 8 * i);
+      push_row_read(6 + 8 * i);
+      push_row_read(7 + 8 * i);
+    end
+    wait_idle();
+
+    section("E8: sectors with mask 0 return their tags in order");
+    push_sector(0, 30, 2'd0, '1);
+    push_sector(0, 30, 2'd1, '0);
+    push_sector(0, 31, 2'd2, 32'h0f0f_1234);
+    push_sector(0, 31, 2'd3, '0);
+    push_sector(1, 30, 2'd0, '0);
+    wait_idle();
+    for (int i = 0; i < 3; i++)
+      push_sector(1, 29, 2'd0, '0);
+    wait_idle();
+
+    section("Two copies on one row: disjoint words, then overlapping words");
+    fork
+      read_row_cycles(40, 30);
+      begin
+        push_sector(0, 40, 2'd0, 32'h0000_ffff);
+        push_sector(1, 40, 2'd0, 32'hffff_0000);
+        step(10);
+        push_sector(0, 40, 2'd3, '1);
+        push_sector(1, 40, 2'd0, '1);
+        step(8);
+        push_sector(0, 40, 2'd1, 32'h00ff_00ff);
+        push_sector(1, 40, 2'd2, 32'hffff_00ff);
+      end
+    join
+    wait_idle();
+
+    section("Two sectors of one port on one word");
+    fork
+      read_row_cycles(41, 30);
+      begin
+        push_sector(0, 41, 2'd0, '1);
+        push_sector(0, 41, 2'd0, '1);
+        push_sector(0, 41, 2'd2, 32'h0000_0001);
+        step(12);
+        push_sector(1, 41, 2'd0, 32'h8000_0001);
+        push_sector(1, 41, 2'd0, 32'h8000_0001);
+      end
+    join
+    wait_idle();
+    read_sweep(0, 48);
+  endtask
+
+  task automatic run_reads();
+    int first;
+    int last;
+    int words;
+    int worst;
+
+    fill_rows(0, 128);
+
+    section("Latency of each macro alone");
+    for (int m = 0; m < 16; m++) begin
+      push_read(m, random_below(128));
+      wait_idle();
+      push_read(m, random_below(128));
+      step(2);
+      push_read(m, random_below(128));
+      wait_idle();
+    end
+
+    section("Every macro every cycle");
+    first = u_model.cycle;
+    words = u_model.read_words_returned;
+    for (int i = 0; i < 256; i++)
+      for (int m = 0; m < 16; m++)
+        push_read(m, (i + 7 * m) & 127);
+    wait_queues();
+    last = u_model.cycle;
+    wait_idle();
+    words = u_model.read_words_returned - words;
+    $display("reads: %0d words in %0d cycles of requests", words, last - first);
+    $display("FIGURE read_bytes_per_cycle %0.2f", real'(4 * words) / real'(last - first));
+
+    section("A read and a write of one row in one cycle, at every relative timing");
+    for (int i = 0; i < 4; i++) begin
+      fork
+        read_row_cycles(50 + i, 14);
+        begin
+          push_sector(i & 1, 50 + i, 2'(i), '1);
+          step(2);
+          push_beat(8'hff, {word_address(50 + i, 31), word_address(50 + i, 30), word_address(50 + i, 17),
+                            word_address(50 + i, 16), word_address(50 + i, 9), word_address(50 + i, 8),
+                            word_address(50 + i, 1), word_address(50 + i, 0)});
+        end
+      join
+      wait_idle();
+    end
+    fork
+      read_row_cycles(60, 40);
+      begin
+        for (int i = 0; i < 12; i++) begin
+          push_sector(0, 60, 2'(i), '1);
+          push_sector(1, 60, 2'(i + 1), 32'(random32()));
+          if (i % 3 == 0)
+            push_beat(8'(random32()), {8{word_address(60, random_below(32))}});
+          step(2);
+        end
+      end
+    join
+    wait_idle();
+    read_sweep(0, 128);
+
+    worst = 0;
+    for (int m = 0; m < 16; m++) begin
+      $display("read latency macro %0d: %0d to %0d cycles over %0d reads", m,
+               u_model.read_latency_min[m], u_model.read_latency_max[m], u_model.read_count[m]);
+      if (u_model.read_count[m] == 0)
+        fail($sformatf("no read returned from macro %0d", m));
+      if (u_model.read_latency_max[m] > worst)
+        worst = u_model.read_latency_max[m];
+    end
+    $display("FIGURE read_latency_max_cycles %0d", worst);
+  endtask
+
+  task automatic run_stores();
+    int stride_span;
+    int pitch34_span;
+    int pitch33_span;
+    int figure;
+    bit lost;
+
+    fill_rows(0, 128);
+
+    section("32-thread stores");
+    store_warp("stride 1", 60 * 32, 1, stride_span);
+    store_warp("pitch 34", 10 * 32, 34, pitch34_span);
+    store_warp("pitch 33", 70 * 32 + 5, 33, pitch33_span);
+    figure = stride_span > pitch34_span ? stride_span : pitch34_span;
+    $display("FIGURE store_warp_cycles %0d", figure);
+    $display("FIGURE store_pitch33_cycles %0d", pitch33_span);
+    if (figure > STORE_WARP_LIMIT)
+      fail($sformatf("conflict-free 32-thread store took %0d cycles, specification %0d", figure, STORE_WARP_LIMIT));
+    begin
+      int item = u_model.last_item(2);
+      wait_idle();
+      push_beat(8'h0f, {48'b0, word_address(61, 3), word_address(61, 2), word_address(61, 1), word_address(61, 0)});
+      wait_idle();
+      item = u_model.last_item(2);
+      if (u_model.done_of(2, item) - u_model.accept_of(2, item) != STORE_DONE_LATENCY)
+        fail($sformatf("uncontended st_done after %0d cycles, specification %0d",
+                       u_model.done_of(2, item) - u_model.accept_of(2, item), STORE_DONE_LATENCY));
+    end
+    read_sweep(10, 64);
+
+    section("Two lanes of a beat on one word: the higher lane wins");
+    fork
+      read_row_cycles(80, 16);
+      begin
+        push_beat(8'b0101_0010, {12'b0, word_address(80, 4), 12'b0, word_address(80, 4), 24'b0, word_address(80, 4), 12'b0});
+        push_beat(8'hff, {8{word_address(80, 9)}});
+        push_beat(8'b1000_0001, {word_address(80, 12), 72'b0, word_address(80, 12)});
+      end
+    join
+    wait_idle();
+
+    section("Beats with no lane enabled complete in order");
+    push_beat(8'h00, {8{word_address(80, 5)}});
+    push_beat(8'h21, {12'b0, 12'b0, word_address(80, 20), 48'b0, word_address(80, 6)});
+    push_beat(8'h00, {8{word_address(80, 6)}});
+    push_beat(8'h00, '0);
+    wait_idle();
+    push_beat(8'h00, '0);
+    wait_idle();
+
+    section("E7: the first beat replays its second row; the next beat on the same word must not pass it");
+    fork
+      read_row_cycles(81, 20);
+      begin
+        push_beat(8'h03, {72'b0, word_address(81, 1), word_address(82, 0)});
+        push_beat(8'h01, {84'b0, word_address(81, 1)});
+        push_beat(8'h01, {84'b0, word_address(81, 1)});
+      end
+    join
+    wait_idle();
+
+    section("E7: the first beat loses slice 0 to copies; the second beat on the same word waits for it");
+    lost = 0;
+    for (int attempt = 0; attempt < 6 && !lost; attempt++) begin
+      int item;
+      traffic_setup(1, 1, 1, 90, 8, 0, 0);
+      step(20 + attempt);
+      fork
+        read_row_cycles(83, 30);
+        begin
+          push_beat(8'h01, {84'b0, word_address(83, 0)});
+          item = u_model.last_item(2) + 1;
+          push_beat(8'h01, {84'b0, word_address(83, 0)});
+        end
+      join
+      traffic_stop();
+      lost = u_model.done_of(2, item) - u_model.accept_of(2, item) > STORE_DONE_LATENCY;
+    end
+    if (!lost)
+      fail("E7 case not reached: the first store beat never lost arbitration to the copies");
+
+    section("R1: store, then a read of the word at every spacing around st_done, without and with copies");
+    for (int contention = 0; contention < 2; contention++) begin
+      if (contention != 0)
+        traffic_setup(1, 1, 1, 90, 8, 0, 0);
+      for (int spacing = 0; spacing < 5; spacing++) begin
+        int row = 84 + spacing;
+        int item;
+        int done;
+        int start = u_model.cycle;
+        push_beat(8'h81, {word_address(row, 31), 72'b0, word_address(row, 2 * spacing)});
+        item = u_model.last_item(2) + 1;
+        while ((u_model.item_done[2].size() <= item || u_model.done_of(2, item) < 0) && u_model.cycle - start < 2000) begin
+          push_read(spacing, row);
+          push_read(15, row);
+          step();
+        end
+        done = u_model.done_of(2, item);
+        while (u_model.cycle < done + 6) begin
+          push_read(spacing, row);
+          push_read(15, row);
+          step();
+        end
+        step(2);
+      end
+      traffic_stop();
+    end
+
+    section("Random stores with repeated words");
+    traffic_setup(0, 0, 0, 96, 4, 80, 40);
+    step(600);
+    traffic_stop();
+    read_sweep(80, 20);
+  endtask
+
+  task automatic run_mixed(bit maximum);
+    logic [3:0] ret1 = maximum ? 4'hf : 4'h0;
+    logic [3:0] store = maximum ? 4'hf : 4'h0;
+    write_weights(4'h0, ret1, store);
+    fill_rows(96, 8);
+    traffic_setup(1, 1, 0, 96, 8, 60, 40);
+    step(2000);
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] value = random32();
+      write_weights(value[3:0], value[7:4], value[11:8]);
+      step(400);
+    end
+    write_weights(4'h0, ret1, store);
+    step(400);
+    traffic_stop();
+    read_sweep(96, 8);
+    read_sweep(96, 8);
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] counts_before [3];
+    logic [31:0] during [3];
+    logic [31:0] again [3];
+    logic [31:0] after [3];
+    logic [31:0] weights;
+
+    fill_rows(0, 128);
+
+    section("One WEIGHTS write before a reset in mid-traffic");
+    write_weights(4'h0, 4'h0, 4'hf);
+    traffic_setup(1, 1, 0, 0, 32, 60, 50);
+    step(400);
+    read_counters(counts_before);
+    $display("conflict counters before the core reset: %0d %0d %0d", counts_before[0], counts_before[1], counts_before[2]);
+    if (counts_before[0] == 0 || counts_before[1] == 0)
+      fail("conflict counters did not move under contention");
+
+    section("Valids stay high across the reset edge and through the reset");
+    traffic_on = 0;
+    for (int i = 0; i < 4; i++) begin
+      for (int p = 0; p < 2; p++)
+        push_sector(p, 33 + p, 2'(i), '1);
+      push_beat(8'hff, {8{word_address(35, i)}});
+      for (int m = 0; m < 16; m++)
+        push_read(m, 36 + i);
+    end
+    fork
+      core_reset(350);
+      begin
+        step(12);
+        read_counters(during);
+        read_counters(again);
+        ring_read(WEIGHTS, weights);
+      end
+    join
+    $display("conflict counters during the core reset: %0d %0d %0d, then %0d %0d %0d", during[0], during[1], during[2],
+             again[0], again[1], again[2]);
+    for (int r = 0; r < 3; r++)
+      if (during[r] != again[r] || during[r] < counts_before[r])
+        fail($sformatf("conflict counter %0d read %0d before, %0d and %0d during a core reset (last snapshot expected)",
+                       r, counts_before[r], during[r], again[r]));
+    check_first_access("core reset");
+
+    section("Memory contents survive and nothing from before the reset lands after it");
+    wait_idle();
+    read_sweep(0, 128);
+    step(50);
+    read_sweep(0, 40);
+    step(1500);
+    read_counters(after);
+    $display("conflict counters after the core reset: %0d %0d %0d", after[0], after[1], after[2]);
+    for (int r = 0; r < 3; r++)
+      if (after[r] >= counts_before[r] && counts_before[r] != 0)
+        fail($sformatf("conflict counter %0d not cleared by the core reset (%0d before, %0d after)", r, counts_before[r], after[r]));
+    check_store_weight(1, "core reset after one WEIGHTS write");
+
+    section("Two writes, the second during the reset");
+    write_weights(4'h0, 4'h0, 4'h0);
+    fork
+      core_reset(150);
+      begin
+        step(20);
+        open_loss_limits();
+        ring_write(WEIGHTS, 32'h0000_0f00);
+      end
+    join
+    wait_weights_after_core_reset();
+    check_store_weight(1, "core reset after two WEIGHTS writes");
+
+    section("Three writes, the third during the reset");
+    write_weights(4'h0, 4'h0, 4'h0);
+    write_weights(4'h0, 4'h0, 4'hf);
+    fork
+      core_reset(150);
+      begin
+        step(20);
+        open_loss_limits();
+        ring_write(WEIGHTS, 32'h0000_0000);
+      end
+    join
+    wait_weights_after_core_reset();
+    check_store_weight(0, "core reset after three WEIGHTS writes");
+  endtask
+
+  task automatic ring_reset_pulse(string label);
+    int accepted;
+    int accepted_wait;
+    ring_stream = 1;
+    step(40);
+    accepted = u_model.item_accept[0].size() + u_model.item_accept[1].size();
+    #(clock_period * 0.43 + 1700.0);
+    ring_rst_n = 0;
+    step(70);
+    ring_rst_n = 1;
+    accepted_wait = u_model.cycle;
+    while (u_model.ring_accept_cycle < 0 && u_model.cycle < accepted_wait + 400)
+      step();
+    ring_stream = 0;
+    if (u_model.item_accept[0].size() + u_model.item_accept[1].size() == accepted)
+      fail($sformatf("%s: no sector accepted while the ring was in reset", label));
+    if (u_model.ring_accept_cycle != u_model.ring_ready_cycle)
+      fail($sformatf("%s: ring_in_ready rose in ring cycle %0d but the held packet was accepted in ring cycle %0d",
+                     label, u_model.ring_ready_cycle, u_model.ring_accept_cycle));
+  endtask
+
+  task automatic run_ring_reset();
+    logic [31:0] weights;
+    logic [31:0] status;
+    logic [11:0] values [4][$];
+    values[0] = '{12'hf00};
+    values[1] = '{12'h000, 12'hf00};
+    values[2] = '{12'hf00, 12'h000, 12'hf00};
+
+    fill_rows(0, 64);
+    for (int k = 0; k < 3; k++) begin
+      foreach (values[k][i])
+        write_weights(values[k][i][3:0], values[k][i][7:4], values[k][i][11:8]);
+      check_store_weight(1, $sformatf("before ring reset %0d", k + 1));
+
+      traffic_setup(1, 1, 0, 0, 64, 50, 50);
+      ring_reset_pulse($sformatf("ring reset %0d", k + 1));
+      ring_read(WEIGHTS, weights);
+      ring_read(STATUS, status);
+      $display("ring reset %0d after %0d WEIGHTS writes: WEIGHTS %03h, STATUS %0d", k + 1, k + 1, weights, status);
+      wait_weights_taken();
+      step(100);
+      traffic_stop();
+      check_store_weight(0, $sformatf("after ring reset %0d", k + 1));
+    end
+
+    for (int i = 0; i < 40; i++) begin
+      ring_read(STATUS, status);
+      if (status[0])
+        break;
+      if (i == 39)
+        fail("STATUS[0] (snapshot arrived) never set after a ring reset");
+      step(20);
+    end
+    read_sweep(0, 64);
+  endtask
+
+  task automatic run_ring();
+    logic [31:0] value;
+    logic [31:0] counters [5][3];
+    logic [47:0] response;
+    bit dropped;
+
+    traffic_setup(1, 1, 0, 0, 32, 40, 30);
+
+    section("Every register, read and written, during traffic");
+    for (int address = 0; address < 8; address++) begin
+      ring_read(8'(address), value);
+      ring_write(8'(address), random32());
+      ring_read(8'(address), value);
+    end
+    ring_read(8'h80, value);
+    ring_read(8'hff, value);
+    ring_write(8'hff, 32'h1234_5678);
+    for (int i = 0; i < 6; i++) begin
+      open_loss_limits();
+      ring_write(WEIGHTS, random32());
+      ring_read(WEIGHTS, value);
+    end
+    wait_weights_taken();
+
+    section("Packets for other nodes and responses pass unchanged");
+    for (int i = 0; i < 40; i++) begin
+      ring_queue.push_back(foreign_packet());
+      ring_pushed++;
+    end
+    ring_access(ring_packet(NODE, 2'd2, 1'b0, WEIGHTS, 32'hdead_beef), response, dropped);
+    ring_access(ring_packet(NODE, 2'd3, 1'b1, STATUS, 32'h0bad_cafe), response, dropped);
+
+    section("Back-pressure from the next hop");
+    ring_backpressure = 1;
+    for (int i = 0; i < 60; i++) begin
+      if (i % 4 == 0)
+        ring_queue.push_back(ring_packet(NODE, 2'd0, 1'b0, 8'(i % 6), '0));
+      else
+        ring_queue.push_back(foreign_packet());
+      ring_pushed++;
+    end
+    ring_read(STATUS, value);
+    ring_backpressure = 0;
+    traffic_stop();
+    write_weights(4'h0, 4'h0, 4'h0);
+
+    section("Conflict counters: a requester alone never loses; contending requesters do");
+    step(1500);
+    read_counters(counters[0]);
+    for (int phase = 0; phase < 4; phase++) begin
+      int first [2];
+      int worst [2];
+      bit store_moved;
+      for (int p = 0; p < 2; p++)
+        first[p] = u_model.last_item(p) + 1;
+      case (phase)
+        0: traffic_setup(1, 0, 1, 0, 128, 0, 20);
+        1: traffic_setup(1, 1, 1, 0, 128, 0, 20);
+        2: traffic_setup(0, 0, 0, 0, 8, 100, 0);
+        default: traffic_setup(1, 0, 1, 0, 8, 100, 0);
+      endcase
+      step(400);
+      traffic_stop();
+      step(1500);
+      read_counters(counters[phase + 1]);
+      for (int p = 0; p < 2; p++)
+        worst[p] = worst_latency(p, first[p]);
+      $display("conflict counters after phase %0d: ret0 %0d ret1 %0d store %0d; longest sector ret0 %0d ret1 %0d cycles",
+               phase, counters[phase + 1][0], counters[phase + 1][1], counters[phase + 1][2], worst[0], worst[1]);
+
+      // A lost cycle delays the sector, and a delayed sector has lost a cycle
+      for (int p = 0; p < 2; p++)
+        if ((counters[phase + 1][p] != counters[phase][p]) != (worst[p] > COPY_LATENCY))
+          fail($sformatf("phase %0d: CONFLICTS_RET%0d moved by %0d while the longest ret%0d sector took %0d cycles",
+                         phase, p, counters[phase + 1][p] - counters[phase][p], p, worst[p]));
+      store_moved = counters[phase + 1][2] != counters[phase][2];
+      if (store_moved != (phase == 3))
+        fail($sformatf("phase %0d: CONFLICTS_STORE moved by %0d (stores %s)", phase,
+                       counters[phase + 1][2] - counters[phase][2],
+                       phase == 3 ? "against copies" : phase == 2 ? "alone" : "idle"));
+    end
+    step(1500);
+    read_counters(counters[0]);
+    for (int r = 0; r < 3; r++)
+      if (counters[0][r] != counters[4][r])
+        fail($sformatf("conflict counter %0d moved while idle", r));
+  endtask
+
+  // MAIN
+  string test_name = "copy_workload";
+  int    seed = 1;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545f491 ^ (32'(seed) * 32'h9e37_79b9);
+    for (int i = 0; i < test_name.len(); i++)
+      random_state = (random_state ^ 32'(test_name[i])) * 32'h0100_0193;
+    if (random_state == 0)
+      random_state = 1;
+
+    // Both domains come out of reset at unrelated times
+    #61300;
+    ring_rst_n = 1;
+    #(clock_period * 9.6);
+    rst_n = 1;
+    step(40);
+
+    case (test_name)
+      "copy_workload": run_copy_workload();
+      "copy_cases":    run_copy_cases();
+      "reads":         run_reads();
+      "stores":        run_stores();
+      "mixed_zero":    run_mixed(0);
+      "mixed_max":     run_mixed(1);
+      "core_reset":    run_core_reset();
+      "ring_reset":    run_ring_reset();
+      "ring":          run_ring();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    traffic_on = 0;
+    wait_idle();
+    step(20);
+    $display("%s: %0d ret0 and %0d ret1 sectors, %0d store beats, %0d read words, %0d cycles",
+             test_name, u_model.item_accept[0].size(), u_model.item_accept[1].size(),
+             u_model.item_accept[2].size(), u_model.read_words_returned, u_model.cycle);
+    if (u_model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d checks failed in %s", u_model.errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, WATCHDOG_CYCLES));
+    $display("BENCH FAIL");
+    $error("watchdog");
+    $finish;
+  end
+
+  // Stop early once the log has more than enough to diagnose
+  always @(posedge clk)
+    if (u_model.errors > 60) begin
+      $display("BENCH FAIL");
+      $error("too many failed checks");
+      $finish;
+    end
+
+endmodule
