@@ -39,7 +39,8 @@
       "+test=mixed_max",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=ring"
+      "+test=ring",
+      "+test=arbitration"
     ]
   },
   "spec": "doc/interface.rst",

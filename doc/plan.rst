@@ -117,12 +117,12 @@ done at most 33 cycles after it first arbitrates. A store beat needs one grant f
 in a slice, at most eight (eight lanes on eight rows of one bank pair), so it is done within
 8 x 33 = 264 cycles. A weight of 0 still gives one win a turn, so no requester starves.
 
-The bound in weights holds once the weights have been stable for a turn. A turn ends when the
-4-bit count of wins equals w + 1, so a requester whose count already exceeds a newly written, smaller
-weight keeps the pointer until its count wraps. In the turn after a ``WEIGHTS`` write the wait can
-therefore reach 32 cycles whatever the new weights (for example 32 at weights 0, 15 and 0, where the
-bound gives 17). The testbench checks 32 cycles at all times and the bound in weights only when they
-are stable.
+The bound holds at every moment, also right after a ``WEIGHTS`` write. A turn ends when the count of
+wins reaches or passes w + 1, so a holder whose count already exceeds a newly written, smaller weight
+gives up the pointer at its next win. The turn-bound search of ``make model`` tries every turn state,
+every weight set and every pattern of the other two requests, and finds no wait longer than the bound.
+Run on the rule "equals w + 1" it fails, for example with 17 lost cycles at weights of 0, where the
+bound is 2, because a count left above a lowered weight must wrap first.
 
 Floorplan
 ---------
@@ -462,7 +462,7 @@ specification keeps 52,000 as the planned size.
 Verification
 ------------
 
-The testbench is self-checking against the reference model and has nine runs, under 40 s together.
+The testbench is self-checking against the reference model and has ten runs, under 40 s together.
 Its figures and their bounds are those of the sign-off goals.
 
 ================== ===================================================================================
@@ -483,6 +483,10 @@ Run or check       Covers
                    cycle after it
 ``ring_reset``     the same for the ring domain
 ``ring``           register access, errors, forwarding and back-pressure
+``arbitration``    in every macro at weights (0, 0, 2) and (1, 1, 13), each copy port against store
+                   beats of eight rows with every completion at the cycle that the weighted turns give,
+                   a turn taken over an unfinished one, each pair of requesters merged on one row and
+                   serialised on one word, and the exact conflict counters after each part
 Murphi models      ``make model``, outside CI: a message model and a cycle model of the slice pipeline
                    at two bank pairs, two rows, both ports and replay depths 1 and 2, checking
                    ownership, data, order and deadlock

@@ -1221,6 +1221,510 @@ module smem_tb;
         fail($sformatf("conflict counter %0d moved while idle", r));
   endtask
 
+  // ARBITRATION
+  localparam int SECTOR_ARBITRATION = 3;     // C3 of a sector
+  localparam int BEAT_ARBITRATION = 2;       // C2 of a beat
+  localparam int GRANT_TO_PINS = 2;          // arbitration cycle to cplN_valid or st_done
+  localparam real SNAPSHOT_AGE_PS = 150000.0;
+  localparam int STORE = 2;
+
+  logic [3:0] arbitration_weight [3] = '{4'd0, 4'd0, 4'd0};
+  int         expected_losses [3] = '{0, 0, 0};
+
+  function automatic logic [31:0] macro_mask(int row, logic [1:0] swizzle, int macro, logic [1:0] halves);
+    logic [2:0] k = 3'(row) & {swizzle == 2'd3, swizzle >= 2'd2, swizzle >= 2'd1};
+    logic [31:0] mask = '0;
+    for (int h = 0; h < 2; h++)
+      if (halves[h])
+        mask[5'(2 * macro + h) ^ {k, 2'b00}] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic void push_macro_sector(int port, int macro, int row, logic [1:0] halves);
+    logic [1:0] swizzle = 2'(random_below(4));
+    push_sector(port, row, swizzle, macro_mask(row, swizzle, macro, halves));
+  endfunction
+
+  // One lane on each of the first rows of the macro, so the beat needs one grant a row
+  int session_beat_rows [$];
+
+  function automatic void push_macro_beat(int macro, int rows);
+    logic [95:0] address = '0;
+    logic [7:0] lanes = '0;
+    for (int lane = 0; lane < rows; lane++) begin
+      address[12 * lane +: 12] = word_address(lane, 2 * macro + (lane & 1));
+      lanes[lane] = 1'b1;
+    end
+    push_beat(lanes, address);
+    session_beat_rows.push_back(rows);
+  endfunction
+
+  // A sector is offered only while the port holds fewer than two. The pipeline tables leave open
+  // when a sector waiting in the input register behind a full staging register moves on.
+  bit feed_on = 0;
+  int feed_port = 0;
+  int feed_macro = 0;
+  int feed_row = 0;
+
+  always begin
+    @(posedge clk);
+    #(clock_period * 0.15);
+    if (feed_on && sector_queue[feed_port].size() + u_model.outstanding[feed_port].size() < 2)
+      push_macro_sector(feed_port, feed_macro, feed_row, 2'b11);
+  end
+
+  task automatic wait_cycle(int target);
+    while (u_model.cycle < target)
+      step();
+  endtask
+
+  task automatic wait_done(int source, int item);
+    int start = u_model.cycle;
+    while (u_model.item_done[source].size() <= item || u_model.done_of(source, item) < 0) begin
+      step();
+      if (u_model.cycle - start > 2000) begin
+        fail($sformatf("%s item %0d not complete after 2000 cycles", source == STORE ? "store" : "copy", item));
+        return;
+      end
+    end
+  endtask
+
+  // Session of one copy port and the store in one macro
+  int session_port;
+  int session_sector_first;
+  int session_sector_count;
+  int session_beat_first;
+  int session_beat_count;
+
+  function automatic void session_begin(int port);
+    session_port = port;
+    session_sector_first = u_model.last_item(port) + 1;
+    session_beat_first = u_model.last_item(STORE) + 1;
+    session_beat_rows.delete();
+  endfunction
+
+  function automatic void session_end();
+    session_sector_count = u_model.last_item(session_port) + 1 - session_sector_first;
+    session_beat_count = u_model.last_item(STORE) + 1 - session_beat_first;
+  endfunction
+
+  // Weighted round robin over ret0, ret1 and the store, from a given holder of the turn and its
+  // used wins. A winner that is not the holder starts a turn of its own. A sector asks from its C3
+  // or from the cycle after the sector before it is granted, whichever is later, and a beat from its
+  // C2 or from the cycle after the beat before it is done.
+  int predicted_sector [$];                  // arbitration cycle of each sector
+  int predicted_beat [$];                    // cycle in which each beat is done
+  int predicted_lost [3];
+  int predicted_last_win [3];                // turns begun over an unfinished one, last win contended
+  int predicted_after_end [3];               // the same turns, owner and another ask after the end
+
+  function automatic bit predict_session(int holder, int used);
+    int sector = 0;
+    int beat = 0;
+    int rows_left = 0;
+    int sector_from = 1 << 30;
+    int beat_from = 1 << 30;
+    int watched = -1;                        // winner whose turn began over an unfinished one
+    bit watched_ended = 0;
+    int cycle;
+    int last;
+    predicted_sector.delete();
+    predicted_beat.delete();
+    for (int r = 0; r < 3; r++) begin
+      predicted_lost[r] = 0;
+      predicted_last_win[r] = 0;
+      predicted_after_end[r] = 0;
+    end
+    if (session_sector_count > 0)
+      sector_from = u_model.accept_of(session_port, session_sector_first) + SECTOR_ARBITRATION;
+    if (session_beat_count > 0) begin
+      beat_from = u_model.accept_of(STORE, session_beat_first) + BEAT_ARBITRATION;
+      rows_left = session_beat_rows[0];
+    end
+    cycle = sector_from < beat_from ? sector_from : beat_from;
+    last = u_model.cycle + 100;
+
+    while (sector < session_sector_count || beat < session_beat_count) begin
+      bit ask [3];
+      int winner = -1;
+      if (cycle > last)
+        return 0;
+      ask[0] = 0;
+      ask[1] = 0;
+      ask[session_port] = sector < session_sector_count && sector_from <= cycle;
+      ask[STORE] = beat < session_beat_count && beat_from <= cycle;
+
+      if (ask[0] || ask[1] || ask[2]) begin
+        if (watched_ended) begin
+          if (ask[watched] && (ask[(watched + 1) % 3] || ask[(watched + 2) % 3]))
+            predicted_after_end[watched]++;
+          watched = -1;
+          watched_ended = 0;
+        end
+
+        if (ask[holder])
+          winner = holder;
+        else if (ask[(holder + 1) % 3])
+          winner = (holder + 1) % 3;
+        else
+          winner = (holder + 2) % 3;
+
+        if (winner == holder) begin
+          used++;
+        end else begin
+          watched = used != 0 ? winner : -1;
+          holder = winner;
+          used = 1;
+        end
+        if (used == int'(arbitration_weight[holder]) + 1) begin
+          if (watched == holder && (ask[(holder + 1) % 3] || ask[(holder + 2) % 3]))
+            predicted_last_win[holder]++;
+          if (watched == holder)
+            watched_ended = 1;
+          else
+            watched = -1;
+          holder = (holder + 1) % 3;
+          used = 0;
+        end
+
+        for (int r = 0; r < 3; r++)
+          if (ask[r] && r != winner)
+            predicted_lost[r]++;
+
+        if (winner == STORE) begin
+          rows_left--;
+          if (rows_left == 0) begin
+            predicted_beat.push_back(cycle);
+            beat++;
+            if (beat < session_beat_count) begin
+              beat_from = u_model.accept_of(STORE, session_beat_first + beat) + BEAT_ARBITRATION;
+              if (beat_from < cycle + 1)
+                beat_from = cycle + 1;
+              rows_left = session_beat_rows[beat];
+            end
+          end
+        end else begin
+          predicted_sector.push_back(cycle);
+          sector++;
+          if (sector < session_sector_count) begin
+            sector_from = u_model.accept_of(session_port, session_sector_first + sector) + SECTOR_ARBITRATION;
+            if (sector_from < cycle + 1)
+              sector_from = cycle + 1;
+          end
+        end
+      end
+      cycle++;
+    end
+    return 1;
+  endfunction
+
+  function automatic int session_mismatches(output string first);
+    int count = 0;
+    int earliest = 1 << 30;
+    first = "";
+    for (int i = 0; i < session_sector_count; i++) begin
+      int item = session_sector_first + i;
+      int expected = predicted_sector[i] + GRANT_TO_PINS;
+      if (u_model.done_of(session_port, item) != expected) begin
+        count++;
+        if (expected < earliest) begin
+          earliest = expected;
+          first = $sformatf("ret%0d sector accepted in cycle %0d: cpl%0d_valid in cycle %0d, expected %0d",
+                            session_port, u_model.accept_of(session_port, item), session_port,
+                            u_model.done_of(session_port, item), expected);
+        end
+      end
+    end
+    for (int j = 0; j < session_beat_count; j++) begin
+      int item = session_beat_first + j;
+      int expected = predicted_beat[j] + GRANT_TO_PINS;
+      if (u_model.done_of(STORE, item) != expected) begin
+        count++;
+        if (expected < earliest) begin
+          earliest = expected;
+          first = $sformatf("beat of %0d rows accepted in cycle %0d: st_done in cycle %0d, expected %0d",
+                            session_beat_rows[j], u_model.accept_of(STORE, item), u_model.done_of(STORE, item), expected);
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // Every completion must fall where the weights put it. The turn in progress when the session
+  // starts is left open, so each holder and count of used wins is tried.
+  int session_matches;
+  int session_starts;
+  int session_last_win [3];
+  int session_after_end [3];
+
+  function automatic bit check_session(string label);
+    int fewest = 1 << 30;
+    string closest = "";
+    string names [3] = '{"ret0", "ret1", "store"};
+    int lost [3];
+    session_matches = 0;
+    session_starts = 0;
+    for (int holder = 0; holder < 3; holder++)
+      for (int used = 0; used <= int'(arbitration_weight[holder]); used++) begin
+        string text;
+        int mismatches;
+        session_starts++;
+        if (!predict_session(holder, used))
+          continue;
+        mismatches = session_mismatches(text);
+        if (mismatches == 0) begin
+          if (session_matches == 0) begin
+            lost = predicted_lost;
+            session_last_win = predicted_last_win;
+            session_after_end = predicted_after_end;
+          end
+          session_matches++;
+        end else if (mismatches < fewest) begin
+          fewest = mismatches;
+          closest = $sformatf("%s (turn of %s with %0d wins used at the start, %0d completions off)",
+                              text, names[holder], used, mismatches);
+        end
+      end
+    if (session_matches == 0) begin
+      fail($sformatf("%s: completions do not follow the weighted round robin at weights %0d %0d %0d (w+1 wins a turn): %s",
+                     label, arbitration_weight[0], arbitration_weight[1], arbitration_weight[2], closest));
+      return 0;
+    end
+    predicted_lost = lost;
+    for (int r = 0; r < 3; r++)
+      expected_losses[r] += lost[r];
+    return 1;
+  endfunction
+
+  function automatic void check_reached(string label, string name, int count);
+    if (count == 0)
+      fail($sformatf("%s: case not reached (%s)", label, name));
+  endfunction
+
+  function automatic void push_rows(int macro, int rows);
+    for (int left = rows; left > 0; left -= 8)
+      push_macro_beat(macro, left > 8 ? 8 : left);
+  endfunction
+
+  // Store weight 13, copy weight 1. A lone sector waits for the store's turn to end and takes the
+  // first of its two wins, so the store takes the next cycle over an unfinished copy turn. A second
+  // sector then waits through that store turn. The stream is sized to end on the first win of a
+  // store turn, and a sector asking alone in the next cycle takes the grant over it. When another
+  // sector and a new beat ask together, that copy turn still has its second win.
+  task automatic unfinished_turns_heavy(int macro, int port, int row);
+    int turn = int'(arbitration_weight[STORE]) + 1;
+    int beat = u_model.last_item(STORE) + 1;
+    int sector;
+    int start;
+    int granted;
+    int done;
+    int extra;
+    push_rows(macro, 48);
+    step();
+    sector = u_model.last_item(port) + 1;
+    push_macro_sector(port, macro, row, 2'b01);
+    wait_done(port, sector);
+    push_macro_sector(port, macro, row, 2'b10);
+
+    // Store turns restart after the second sector's grant, turn + 1 cycles after the first one
+    start = u_model.accept_of(STORE, beat) + BEAT_ARBITRATION;
+    granted = u_model.done_of(port, sector) - GRANT_TO_PINS;
+    done = start + 48 + 1;
+    extra = ((granted + turn + 2 - done) % turn + turn) % turn;
+    push_rows(macro, extra);
+    done += extra;
+
+    wait_cycle(done - SECTOR_ARBITRATION + 1);
+    push_macro_sector(port, macro, row, 2'b01);
+    wait_cycle(done);
+    push_macro_sector(port, macro, row, 2'b10);
+    step();
+    push_macro_beat(macro, 8);
+    wait_idle();
+  endtask
+
+  // Store weight 2, copy weight 0. A lone sector waits for the store's turn to end. The store beats
+  // then end with the store inside its turn, and a sector asking in the next cycle alone takes the
+  // grant over that unfinished turn. Its own turn is one win, so when another sector and a new beat
+  // ask together the store must win.
+  task automatic unfinished_turns_light(int macro, int port, int row);
+    int beat;
+    int sector;
+    int start;
+    int waited;
+    int granted;
+    int done;
+    beat = u_model.last_item(STORE) + 1;
+    push_macro_beat(macro, 8);
+    push_macro_beat(macro, 8);
+    step();
+    sector = u_model.last_item(port) + 1;
+    push_macro_sector(port, macro, row, 2'b01);
+    wait_done(port, sector);
+
+    start = u_model.accept_of(STORE, beat) + BEAT_ARBITRATION;
+    granted = u_model.done_of(port, sector) - GRANT_TO_PINS;
+    done = start + 16;
+    if (granted < start || granted > done)
+      fail($sformatf("ret%0d sector granted in cycle %0d outside the store stream of cycles %0d to %0d", port, granted, start, done));
+    waited = done - granted;
+    if (waited % (int'(arbitration_weight[STORE]) + 1) == 0) begin
+      push_macro_beat(macro, 1);
+      done++;
+    end
+    wait_cycle(done - SECTOR_ARBITRATION + 1);
+    push_macro_sector(port, macro, row, 2'b10);
+    wait_cycle(done);
+    push_macro_sector(port, macro, row, 2'b11);
+    step();
+    push_macro_beat(macro, 8);
+    wait_idle();
+  endtask
+
+  task automatic arbitration_session(int macro, int port, bit heavy);
+    string label = $sformatf("macro %0d, ret%0d against the store", macro, port);
+    int row = 12 + port;
+    int beats = heavy ? 3 : 2;
+    int first;
+    int last;
+    int span;
+
+    wait_idle();
+    session_begin(port);
+    feed_port = port;
+    feed_macro = macro;
+    feed_row = row;
+    feed_on = 1;
+    step(6);
+    first = u_model.last_item(STORE) + 1;
+    for (int i = 0; i < beats; i++)
+      push_macro_beat(macro, 8);
+    wait_done(STORE, first + beats - 1);
+    last = first + beats - 1;
+    feed_on = 0;
+    wait_idle();
+
+    if (heavy)
+      unfinished_turns_heavy(macro, port, row);
+    else
+      unfinished_turns_light(macro, port, row);
+    session_end();
+    if (!check_session(label))
+      return;
+    if (heavy) begin
+      check_reached(label, "a store turn taken over an unfinished copy turn, its last win against a copy", session_last_win[STORE]);
+      check_reached(label, "a copy turn taken over an unfinished store turn, its last win against a beat", session_last_win[port]);
+    end else begin
+      check_reached(label, "a copy turn taken over an unfinished store turn, then a sector and a beat together",
+                    session_after_end[port]);
+    end
+
+    span = u_model.done_of(STORE, last) - (u_model.accept_of(STORE, first) + BEAT_ARBITRATION);
+    $display("%s: %0d beats of 8 rows done %0d cycles after their first arbitration, %0d of %0d start turns fit, %0d and %0d lost cycles",
+             label, beats, span, session_matches, session_starts, predicted_lost[port], predicted_lost[STORE]);
+  endtask
+
+  task automatic check_counters(string label);
+    logic [31:0] status;
+    logic [31:0] counters [3];
+    wait_idle();
+    step(int'(SNAPSHOT_AGE_PS / clock_period) + 10);
+    ring_read(STATUS, status);
+    if (!status[0])
+      fail($sformatf("%s: STATUS[0] clear, no counter snapshot has arrived", label));
+    read_counters(counters);
+    $display("%s: conflict counters %0d %0d %0d, expected %0d %0d %0d", label, counters[0], counters[1], counters[2],
+             expected_losses[0], expected_losses[1], expected_losses[2]);
+    for (int r = 0; r < 3; r++)
+      if (counters[r] != 32'(expected_losses[r]))
+        fail($sformatf("%s: conflict counter %0d reads %0d, expected %0d lost cycles since the core reset",
+                       label, r, counters[r], expected_losses[r]));
+  endtask
+
+  task automatic set_weights(logic [3:0] ret0, logic [3:0] ret1, logic [3:0] store);
+    write_weights(ret0, ret1, store);
+    arbitration_weight[0] = ret0;
+    arbitration_weight[1] = ret1;
+    arbitration_weight[STORE] = store;
+  endtask
+
+  // Two requests of one row of a macro arbitrate in one cycle. On different halves both are granted
+  // in that cycle, on the same half the second one is granted a cycle later.
+  task automatic merge_case(int macro, int pair, bit same_half, int index);
+    int members [2];
+    int items [2];
+    int late [2];
+    int latency [2];
+    int half = (macro + index) & 1;
+    int row = 32 + 8 * pair + index;
+    string names [3] = '{"ret0", "ret1", "store"};
+    members[0] = pair == 2 ? 1 : 0;
+    members[1] = pair == 0 ? 1 : STORE;
+
+    wait_idle();
+    step();
+    for (int k = 0; k < 2; k++) begin
+      int lane_half = k == 0 || same_half ? half : 1 - half;
+      items[k] = u_model.last_item(members[k]) + 1;
+      if (members[k] == STORE) begin
+        step();
+        push_beat(8'h01, {84'b0, word_address(row, 2 * macro + lane_half)});
+      end else begin
+        push_macro_sector(members[k], macro, row, 2'b01 << lane_half);
+      end
+    end
+    wait_idle();
+
+    for (int k = 0; k < 2; k++) begin
+      latency[k] = members[k] == STORE ? STORE_DONE_LATENCY : COPY_LATENCY;
+      late[k] = u_model.done_of(members[k], items[k]) - u_model.accept_of(members[k], items[k]) - latency[k];
+    end
+    if (u_model.accept_of(members[0], items[0]) + latency[0] != u_model.accept_of(members[1], items[1]) + latency[1]) begin
+      fail($sformatf("macro %0d: %s and %s accepted in cycles %0d and %0d, which do not arbitrate together", macro,
+                     names[members[0]], names[members[1]], u_model.accept_of(members[0], items[0]),
+                     u_model.accept_of(members[1], items[1])));
+      return;
+    end
+    if (same_half ? late[0] + late[1] != 1 || late[0] * late[1] != 0 : late[0] != 0 || late[1] != 0)
+      fail($sformatf("macro %0d row %0d, %s: %s and %s %0d and %0d cycles late (%s)", macro, row,
+                     same_half ? "same word" : "different halves", names[members[0]], names[members[1]], late[0], late[1],
+                     same_half ? "overlapping words are granted one after the other"
+                               : "a request on the winner's row that overlaps no granted word is granted in the same cycle"));
+    for (int k = 0; k < 2; k++)
+      if (late[k] > 0)
+        expected_losses[members[k]] += late[k];
+  endtask
+
+  task automatic run_arbitration();
+    section("Counters after the core reset");
+    check_counters("after reset");
+
+    // At weights of 0 the winner alternates, so each member of a pair wins one of three cases
+    section("Merges of two requesters in one row of every macro");
+    set_weights(4'd0, 4'd0, 4'd0);
+    for (int macro = 0; macro < 16; macro++)
+      for (int pair = 0; pair < 3; pair++)
+        for (int index = 0; index < 5; index++)
+          merge_case(macro, pair, index >= 3, index);
+    check_counters("after the merges");
+
+    section("Weighted turns at weights 0, 0 and 2");
+    set_weights(4'd0, 4'd0, 4'd2);
+    for (int macro = 0; macro < 16; macro++)
+      for (int port = 0; port < 2; port++)
+        arbitration_session(macro, port, 0);
+    check_counters("after weights 0, 0 and 2");
+
+    section("Weighted turns at weights 1, 1 and 13");
+    set_weights(4'd1, 4'd1, 4'd13);
+    for (int macro = 0; macro < 16; macro++)
+      for (int port = 0; port < 2; port++)
+        arbitration_session(macro, port, 1);
+    check_counters("after weights 1, 1 and 13");
+
+    read_sweep(0, 56);
+  endtask
+
   // MAIN
   string test_name = "copy_workload";
   int    seed = 1;
@@ -1251,6 +1755,7 @@ module smem_tb;
       "core_reset":    run_core_reset();
       "ring_reset":    run_ring_reset();
       "ring":          run_ring();
+      "arbitration":   run_arbitration();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
