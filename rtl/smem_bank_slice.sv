@@ -45,7 +45,17 @@ module smem_bank_slice #(
   logic [7:0]  next_lowest;
   logic [6:0]  next_row;
   logic [7:0]  next_group;
+  logic        fresh;                // the request came with this beat's load
+  logic        loaded_clk;
+  logic [7:0]  loaded_waiting;
+  logic [7:0]  loaded_lanes;
+  logic [1:0]  loaded_halves;
+  logic [6:0]  loaded_row;
   logic        store_clk;
+  logic [7:0]  next_waiting;
+  logic [7:0]  next_lanes;
+  logic [1:0]  next_halves;
+  logic [6:0]  next_row_q;
   logic [7:0]  store_lanes;          // the present request
   logic [1:0]  store_halves;
   logic [6:0]  store_row;
@@ -205,9 +215,35 @@ module smem_bank_slice #(
     end
   end
 
+  // The beat's load decides late in the cycle, so it only opens the gate of the loaded copy and sets
+  // the flag that selects it. The following requests go to a second copy, which each store grant
+  // advances.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fresh <= 1'b0;
+    end else begin
+      fresh <= store_load | fresh & !grant[STORE];
+    end
+  end
+
+  smem_clock_gate u_loaded_gate (
+    .clk         (clk),
+    .enable      (store_load),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (loaded_clk)
+  );
+
+  always_ff @(posedge loaded_clk) begin
+    loaded_waiting <= lane_in_slice & ~load_group;
+    loaded_lanes <= load_group;
+    loaded_halves <= {|(load_group & address_half), |(load_group & ~address_half)};
+    loaded_row <= load_row;
+  end
+
   smem_clock_gate u_store_gate (
     .clk         (clk),
-    .enable      (store_load | grant[STORE]),
+    .enable      (grant[STORE]),
     .reset       (reset),
     .test_enable (scan_en),
     .gated_clk   (store_clk)
@@ -215,23 +251,24 @@ module smem_bank_slice #(
 
   always_ff @(posedge store_clk) begin
     if (reset) begin
-      waiting <= '0;
-      store_lanes <= '0;
-      store_halves <= '0;
-    end else if (store_load) begin
-      waiting <= lane_in_slice & ~load_group;
-      store_lanes <= load_group;
-      store_halves <= {|(load_group & address_half), |(load_group & ~address_half)};
+      next_waiting <= '0;
+      next_lanes <= '0;
+      next_halves <= '0;
     end else begin
-      waiting <= waiting & ~next_group;
-      store_lanes <= next_group;
-      store_halves <= {|(next_group & lane_half), |(next_group & ~lane_half)};
+      next_waiting <= waiting & ~next_group;
+      next_lanes <= next_group;
+      next_halves <= {|(next_group & lane_half), |(next_group & ~lane_half)};
     end
   end
 
   always_ff @(posedge store_clk) begin
-    store_row <= store_load ? load_row : next_row;
+    next_row_q <= next_row;
   end
+
+  assign waiting = fresh ? loaded_waiting : next_waiting;
+  assign store_lanes = fresh ? loaded_lanes : next_lanes;
+  assign store_halves = fresh ? loaded_halves : next_halves;
+  assign store_row = fresh ? loaded_row : next_row_q;
 
   // The higher lane wins on one word.
   assign store_select[0] = highest(store_lanes & ~lane_half);
