@@ -103,6 +103,8 @@ module smem_bank_slice #(
   endfunction
 
   // COPY STAGING AND HOLD
+  // Gates of register groups without a reset take no reset term, which keeps the OR out of the
+  // grant loop's load enables. Their contents count only behind a reset flag.
   for (genvar r = 0; r < 2; r++) begin : g_port
     logic        stage_clk;
     logic [63:0] stage_data_q;
@@ -116,7 +118,7 @@ module smem_bank_slice #(
     smem_clock_gate u_stage_gate (
       .clk         (clk),
       .enable      (ret_stage_load[r]),
-      .reset       (reset),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clk   (stage_clk)
     );
@@ -130,7 +132,7 @@ module smem_bank_slice #(
     smem_clock_gate u_hold_gate (
       .clk         (clk),
       .enable      (ret_hold_load[r]),
-      .reset       (reset),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clk   (hold_clk)
     );
@@ -173,7 +175,7 @@ module smem_bank_slice #(
   smem_clock_gate u_lane_gate (
     .clk         (clk),
     .enable      (store_load),
-    .reset       (reset),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );
@@ -229,7 +231,7 @@ module smem_bank_slice #(
   smem_clock_gate u_loaded_gate (
     .clk         (clk),
     .enable      (store_load),
-    .reset       (reset),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .gated_clk   (loaded_clk)
   );
@@ -324,7 +326,7 @@ module smem_bank_slice #(
   smem_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (|grant),
-    .reset       (reset),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
@@ -362,7 +364,7 @@ module smem_bank_slice #(
   smem_clock_gate u_bypass_gate (
     .clk         (clk),
     .enable      (collision),
-    .reset       (reset),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .gated_clk   (bypass_clk)
   );

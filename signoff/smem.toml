@@ -14,6 +14,48 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# PORT BUDGETS BEYOND THE LOCKED ONES
+# Driver and load of every port, the ready ports added to the ring, the scan ports, and the shift
+# mode, which the locked limits leave open.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "ring_out_ready"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "ring_in_ready"
+modes = ["func"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "rd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.sv"]

@@ -1,0 +1,80 @@
+.PHONY: cts route finish views eco
+
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+finish: $(BUILD_DIR)/final.gds
+views: $(BUILD_DIR)/views/$(DESIGN).lef
+
+# An ECO round starts from the routed database, and the final database is then written from its result.
+eco:
+	$(MAKE) finish ECO=1
+
+# CLOCK TREE
+CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+CTS_BUFFERS = BUFx12_ASAP7_75t_L
+CTS_GATE_FANOUT = 96
+SETUP_MARGIN_PS = 0
+HOLD_MARGIN_PS = 10
+MAX_UTILIZATION_PCT = 80
+
+# ROUTING
+ROUTE_THREADS = $(THREADS)
+# Fill goes in after detailed routing, so it holds no decap, whose metal can break spacing to the wires.
+FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ECO
+# Parasitics of the last sign-off run, when it has written them.
+SIGNOFF_OUT = build/signoff/$(DESIGN)
+ECO_SPEF_SLOW = $(SIGNOFF_OUT)/parasitics/SS.spef
+ECO_SPEF_FAST = $(SIGNOFF_OUT)/parasitics/FF.spef
+
+# FINISH AND VIEWS
+ECO = 0
+FINISH_INPUT = $(BUILD_DIR)/$(if $(filter 1,$(ECO)),eco,route).odb
+KLAYOUT_TEMPLATE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The macro is a black box with no layout, so its cell stays empty in the GDS.
+GDS_ALLOW_EMPTY = fakeregfile.*
+TYPICAL_LIBS = $(foreach vt,LVT RVT SLVT,$(call vt_libs,$(vt),TT)) $(MACRO_LIBS)
+VIEW_CORNERS = slow typical fast
+
+# HASHES
+$(BUILD_DIR)/cts.hash: $(BUILD_DIR)/placed.odb FORCE
+	$(call hash,$< flow/cts.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_GATE_FANOUT) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(MAX_UTILIZATION_PCT) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT) $(PLACE_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+$(BUILD_DIR)/route.hash: $(BUILD_DIR)/cts.odb FORCE
+	$(call hash,$< flow/route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYER_ADJUSTMENT) $(ROUTE_THREADS) $(FILL_CELLS))
+$(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.odb FORCE
+	$(call hash,$< flow/eco.tcl $(wildcard $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(ROUTE_THREADS) $(FILL_CELLS))
+$(BUILD_DIR)/finish.hash: $(FINISH_INPUT) FORCE
+	$(call hash,$< flow/finish.tcl,$(GDS_FILES) $(GDS_ALLOW_EMPTY))
+$(BUILD_DIR)/views.hash: $(BUILD_DIR)/final.odb FORCE
+	$(call hash,$< flow/views.tcl $(SDC_FUNC) constraints/common.tcl,$(VIEW_CORNERS) $(RCX_RULES))
+
+# STAGES
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.hash
+	$(OPENROAD) -log $(LOG_DIR)/cts.log flow/cts.tcl > $(LOG_DIR)/cts.out
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.hash
+	$(OPENROAD) -log $(LOG_DIR)/route.log flow/route.tcl > $(LOG_DIR)/route.out
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
+	$(OPENROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl > $(LOG_DIR)/eco.out
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.hash
+	$(OPENROAD) -log $(LOG_DIR)/finish.log flow/finish.tcl > $(LOG_DIR)/finish.out
+
+# The technology file is written with absolute LEF paths, so that the DEF's vias are found wherever
+# the DEF lies.
+$(BUILD_DIR)/klayout.lyt: $(KLAYOUT_TEMPLATE)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(BUILD_DIR)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(BUILD_DIR)/klayout.lyt
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/final.def -rd in_files="$(GDS_FILES)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	  -rm $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1 || (tail -20 $(LOG_DIR)/gds.log; rm -f $@; exit 1)
+
+$(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views.hash
+	@mkdir -p $(BUILD_DIR)/views
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(OPENROAD) -log $(LOG_DIR)/views_$(corner).log flow/views.tcl > $(LOG_DIR)/views_$(corner).out &&) true

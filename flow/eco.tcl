@@ -1,0 +1,91 @@
+read_db $::env(BUILD_DIR)/route.odb
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set report_dir $::env(BUILD_DIR)/reports
+set_thread_count $::env(ROUTE_THREADS)
+set block [ord::get_db_block]
+
+# The enable stays free as in placement, so that hold repair also sees the shift paths. Its setup is
+# left out here, because it is held in the functional mode and shifts at 10 ns, where sign-off times it.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 400 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_dont_use $::env(PLACE_DONT_USE)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# PARASITICS
+# The sign-off run's parasitics are read where they exist, or else the routed layout is extracted.
+if {[file exists $::env(ECO_SPEF_SLOW)] && [file exists $::env(ECO_SPEF_FAST)]} {
+  read_spef -corner slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_FAST)
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(BUILD_DIR)/eco_before.spef
+  foreach corner {slow fast} { read_spef -corner $corner $::env(BUILD_DIR)/eco_before.spef }
+}
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+
+# Instances and connections before the edits, to find the nets that change.
+proc layout_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state inst:[$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    dict set state net:[$net getName] [lsort $pins]
+  }
+  return $state
+}
+set before [layout_state $block]
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) \
+  -max_utilization $::env(MAX_UTILIZATION_PCT) -verbose
+detailed_placement
+check_placement -verbose
+
+# WIRES OF CHANGED NETS
+# A net whose pins changed or moved is routed afresh, so its old wires go.
+set after [layout_state $block]
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set key inst:[$inst getName]
+  if {[dict exists $before $key] && [dict get $before $key] eq [dict get $after $key]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  set key net:[$net getName]
+  if {[dict exists $before $key] && [dict get $before $key] eq [dict get $after $key]} continue
+  if {![$net isSpecial]} { dict set touched [$net getName] $net }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "wires removed from [dict size $touched] nets"
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
+  -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1] \
+  -output_drc $report_dir/eco_drc.rpt -verbose 1
+check_antennas -report_file $report_dir/eco_antennas.txt
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(BUILD_DIR)/eco.odb

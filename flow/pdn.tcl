@@ -1,0 +1,40 @@
+read_db $::env(BUILD_DIR)/scan_replace.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M4 and M6 carry the crossbar, so the grid has no straps there. The M9 straps are the block's supply pins.
+set rail $::env(PDN_RAIL_PITCH_UM)
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH_UM) -spacing 0.072 \
+  -pitch $::env(PDN_M5_PITCH_UM) -offset [expr {$::env(PDN_M5_PITCH_UM) / 2}]
+add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH_UM) -spacing 1.6 \
+  -pitch $::env(PDN_M8_PITCH_UM) -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH_UM) -spacing 1.6 \
+  -pitch $::env(PDN_M9_PITCH_UM) -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# Stacked vias from M5 to M8 pass V6, whose cuts need a wider pitch than pdngen's default.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# MACRO GRID
+# M5 straps cross the macros' M4 supply stripes and reach the M8 mesh above.
+define_pdn_grid -name macro -voltage_domains CORE -macro -cells $::env(MACRO_NAME) \
+  -halo [lrepeat 4 $::env(MACRO_HALO_UM)]
+add_pdn_stripe -grid macro -layer M5 -width $::env(PDN_M5_WIDTH_UM) -spacing 0.072 \
+  -pitch $::env(PDN_MACRO_M5_PITCH_UM) -offset 0.6
+add_pdn_connect -grid macro -layers {M4 M5}
+add_pdn_connect -grid macro -layers {M5 M8} -cut_pitch {0.08 0.08}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(BUILD_DIR)/pdn.odb
