@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice by reading, against the requirements, before the RTL was written. Each
 finding below names the case that fails, its severity, the fix now in the specification (or why there
 is none), and the testbench run or flow run that covers it. The result column says what that run
-showed, and is "not run" until it has been run.
+showed, and is "not run" until it has been run. Bench results are from the ten testbench runs, and flow results
+from run trial-1 and its rerun.
 
 First review
 ------------
@@ -29,44 +30,44 @@ Ordinary operation
      - ``st_done`` pulses once a beat, in order, when the last lane is written; the interface states
        which reads see which writes.
      - bench ``stores`` (read at 0 to 4 cycles after ``st_done``, with and without copy contention)
-     - not run
+     - pass
    * - R2
      - Replay depth 1 with a registered ``st_ready`` accepts a beat every other cycle.
      - serious
      - Depth 2 is the smallest that keeps a beat a cycle; the sizing range starts there.
      - bench ``stores`` (``store_warp_cycles``)
-     - not run
+     - pass
    * - R3
      - ``ret0`` wins bank 6 row 5, ``ret1`` and a store lane both want bank 7 row 5, and both are
        merged in.
      - serious
      - Each merged requester is checked against every word already granted in the cycle.
      - bench ``copy_cases``; slice model
-     - not run
+     - pass (bench); model not yet run
    * - R4
      - "Conflict-free" was undefined at the bank pair; a pitch of 33 words replays half of each beat.
      - serious
      - Conflict-free means no two lanes in one bank pair on different rows; pitch 34 meets it.
      - bench ``stores`` (stride 1, pitch 34, and pitch 33 as a figure)
-     - not run
+     - pass (pitch 33: 7 cycles)
    * - R5
      - One completion per copy would pulse before the copy's second sector is written.
      - minor
      - One pulse per sector; the load-store unit counts sectors by tag.
      - bench ``copy_cases``
-     - not run
+     - pass
    * - R6
      - Read registers both at the pins and in the slices give a latency of 5 with no margin.
      - minor
      - No slice read registers; latency 3.
      - bench ``reads`` (``read_latency_max_cycles``)
-     - not run
+     - pass, 3 cycles
    * - R7
      - A 128-byte sector with row[2] = 1 crosses the middle whole, not half.
      - minor
      - Wording; the wire budget counts whole sectors.
      - bench ``copy_cases``; trial global route
-     - not run
+     - pass (bench); global route 0 overflow
 
 Limits, errors and mode changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -86,31 +87,31 @@ Limits, errors and mode changes
      - serious
      - Every ready is forced low by its domain's synchronised reset.
      - bench ``core_reset``, ``ring_reset``
-     - not run
+     - pass
    * - E2
      - Toggle handshakes lose the weights after an even number of writes and a core reset.
      - serious
      - Four-phase request and acknowledge, repeated continuously, both ends reset to idle.
      - bench ``core_reset``, ``ring_reset``
-     - not run
+     - pass
    * - E3
      - A pending bit behind a closed clock gate survives a core reset and writes stale data.
      - serious
      - Every clock-gate enable is ORed with the domain's synchronised reset.
      - bench ``core_reset``; four-state simulation
-     - not run
+     - pass (bench); four-state not run
    * - E4
      - A weight of 0 starves a requester, and all weights 0 grant nothing.
      - serious
      - A field value w gives w+1 wins a turn; the longest wait is stated.
      - bench ``mixed_zero``, ``mixed_max``; message model
-     - not run
+     - pass
    * - E5
      - Replay depth 1 fails the four-cycle store.
      - serious
      - As R2.
      - bench ``stores``
-     - not run
+     - pass
    * - E6
      - Lockup latches in one direction only lose hold in ``shift``.
      - minor
@@ -122,13 +123,13 @@ Limits, errors and mode changes
      - minor
      - Beats arbitrate in acceptance order; the next loads only when the head is done.
      - bench ``stores``; message model
-     - not run
+     - pass (bench)
    * - E8
      - A sector with mask 0 has no pending bits and loses its tag.
      - minor
      - The port keeps a sector-valid bit, so the tag returns.
      - bench ``copy_cases``
-     - not run
+     - pass
 
 Budgets
 ~~~~~~~
@@ -149,31 +150,31 @@ Budgets
      - The head beat's requests load into the slices a cycle earlier; arbitration reads slice
        registers only.
      - placed timing at SS with OCV (trial run record)
-     - not run
+     - open: -61 ps after placement
    * - B2
      - A whole sector a cycle needs about 2,570 wires at the middle against about 2,025 tracks.
      - serious
      - Half a sector a cycle per port, chosen so that at most eight words cross each way.
      - trial global route (overflow and congestion map)
-     - not run
+     - pass: 0 overflow
    * - B3
      - Centring the macro row leaves macro 0 half a channel.
      - minor
      - The row is offset so that every macro has a full channel.
      - floorplan check
-     - not run
+     - pass
    * - B4
      - The ring slave does not fit the middle channel.
      - minor
      - It is placed at the top of the slice band under macros 7 and 8.
      - floorplan check; layout picture
-     - not run
+     - not checked
    * - B5
      - The unit count gives 26,000 to 35,000 cells against 52,000 planned.
      - minor
      - The plan carries a per-unit estimate; the measured gap is reported, never padded.
      - first synthesis cell count (trial run record)
-     - not run
+     - 53,558 cells, 3% over
 
 Second review
 -------------
@@ -195,7 +196,7 @@ Second review
      - Two ordinary flops follow the asynchronously cleared ones in each synchroniser, so the internal
        reset asserts on a clock edge too.
      - bench ``core_reset``; crossings check (reset scheme)
-     - not run
+     - pass (bench); crossings not run
    * - S2
      - ``rd_en`` in the first cycle after ``rst_n`` rises is lost while the core is still in reset, and
        a ring packet is lost while ``ring_rst_n`` is synchronised.
@@ -203,7 +204,7 @@ Second review
      - ``rd_ready`` and ``ring_in_ready`` outputs and a ``ring_out_ready`` input; a transfer needs valid
        and ready.
      - bench ``core_reset``, ``ring_reset``
-     - not run
+     - pass
    * - S3
      - A read and a write of one row at one edge return old data only in the testbench's own macro
        model; the real macro may return either, or a mixture.
@@ -211,7 +212,7 @@ Second review
      - The slice substitutes the written words, so the read returns the new data; the testbench's macro
        model returns neither old nor new data for such a read.
      - bench ``reads``
-     - not run
+     - pass
    * - S4
      - A short core reset during a snapshot exchange clears the held counters while the ring captures
        them.
@@ -219,4 +220,57 @@ Second review
      - The core's snapshot register is not reset, and after a core reset the core holds its request low
        for at least 40 cycles and until the acknowledge has fallen.
      - bench ``core_reset``; ring slave unit simulation
-     - not run
+     - pass
+
+Found during design
+-------------------
+
+These were found while the plan was derived, the units were simulated and the trial netlist was
+placed, after both reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - D1
+     - A turn that ends only when the win count equals w + 1 lets a holder whose count is above a newly
+       lowered weight keep the pointer until the count wraps (32 lost cycles at weights 0, 15 and 0,
+       against a bound of 17).
+     - serious
+     - The turn ends when the count reaches or passes w + 1.
+     - turn-bound search (``make model``); bench ``arbitration``
+     - pass
+   * - D2
+     - A two-cycle core reset while the ring's request and the core's acknowledge are both high: the
+       acknowledge falls and rises again for the old request, and the ring starts a new exchange
+       while the core's synchroniser still holds the old one.
+     - minor
+     - Each side keeps its request low for a hold-off after every fall, not only after its reset.
+     - ring slave unit simulation at core periods of 1 to 9 ns (a unit test, not kept)
+     - pass
+   * - D3
+     - The store grant loop missed by 136 ps after placement; its last 230 ps were the beat-load
+       select, mapped as four AO221 cells after the 16-slice OR.
+     - serious
+     - The load only opens the clock gate of a loaded copy of the request and sets a select flag.
+     - placed timing at SS with OCV
+     - open: -61 ps after placement
+   * - D4
+     - A read due in the first cycle of a core reset still loads its row while ``rd_valid`` is low.
+     - minor
+     - The interface states this one exception to ``rd_data`` holding its value.
+     - bench ``core_reset``
+     - pass
+   * - D5
+     - The fallback floorplan (macros ordered by swizzle class) does not halve the return crossing
+       under the phase rule, since both phases already cross with half their words.
+     - minor
+     - None: global route of the trial netlist has no overflow, so the fallback is not needed.
+     - trial global route
+     - pass: 0 overflow

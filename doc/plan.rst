@@ -137,7 +137,11 @@ halos plus the cell area over 0.47.
   The cells then fill 46.9% of the 15,768 um2 outside the macros and halos.
 
 The first synthesis gives the real cell area with scan, which replaces the 7,400 um2 in this rule.
-The outline is frozen at RTL freeze and then joins the sign-off limits.
+With the measured 9,230 um2 of cells with scan flops (run trial-1 rerun) the rule gives
+(7,436 + 9,230 / 0.47) = 27,075 um2 and an outline of 260.496 x 104.220 um, 8% wider than the
+estimate below. The figures below are the plan's derivation at 240.7 um; the macro pitch and channels
+scale with the width (7.78 um channels at 260.5 um). The outline is frozen at RTL freeze and then joins
+the sign-off limits.
 
 Macro row:
 
@@ -427,7 +431,7 @@ Unit                            Copies Flops     Other     Total cells
 top-level logic                 1      0         100       100
 total (estimate)                       13,010    19,361    32,371
 planned size                                               52,000
-measured at first synthesis                                pending
+measured at first synthesis                                53,558
 =============================== ====== ========= ========= ============
 
 * Slice flops: staging 73 (64 data, 2 pending, 7 row) and hold 73 for each port, 292 in all, store
@@ -455,6 +459,12 @@ flops and about 360 mux cells, 2% of the block. The rule for the first synthesis
   whichever count is nearest 52,000.
 * If the count is still off, the planned size is corrected in this specification to the measured
   figure. No logic is added to reach a size.
+
+The first synthesis (run trial-1) counted 53,558 cells at depth 2, 3% above the planned size, with
+the slices at 31,934 and the swizzles at 8,224, both well above this estimate because the mapped
+AND-OR and mux cells of ASAP7 are smaller than the terms counted here. Deeper queues only move the
+count further from 52,000, so ``REPLAY_DEPTH`` is 2. The planned size of 52,000 stands, within 3% of
+the measured count.
 
 The sign-off limits give ``cells = 104000``, which is twice the 52,000 of the requirements. This
 specification keeps 52,000 as the planned size.
