@@ -266,8 +266,10 @@ report_tns -min
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 
 # TIMING REPAIR
+# Scan hops between clock branches need about 13,000 hold buffers, past the default cap of 20% of
+# the instances (RSZ-0060 in run cts-1).
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) \
-  -max_utilization $::env(MAX_UTILIZATION_PCT) -verbose
+  -max_utilization $::env(MAX_UTILIZATION_PCT) -max_buffer_percent $::env(HOLD_BUFFER_PCT) -verbose
 detailed_placement
 check_placement -verbose
 optimize_mirroring
