@@ -497,9 +497,9 @@ Run or check       Covers
                    beats of eight rows with every completion at the cycle that the weighted turns give,
                    a turn taken over an unfinished one, each pair of requesters merged on one row and
                    serialised on one word, and the exact conflict counters after each part
-Murphi models      ``make model``, outside CI: a message model and a cycle model of the slice pipeline
-                   at two bank pairs, two rows, both ports and replay depths 1 and 2, checking
-                   ownership, data, order and deadlock
+Murphi models      ``make model``, outside CI: a message model at replay depths 1 and 2 and a cycle
+                   model of the slice pipeline at depth 2, both at two bank pairs, two rows and both
+                   ports, checking ownership, data, order, bounded waits and deadlock
 gate level         the testbench on the synthesised and the final netlist
 coverage, mutants  mutants from the first landing whose testbench passes, coverage from RTL freeze
 own scripts        scan shift simulation through every chain, four-state Icarus simulation (no control
@@ -508,7 +508,9 @@ own scripts        scan shift simulation through every chain, four-state Icarus 
                    pin sides, routing layers)
 ================== ===================================================================================
 
-The testbench runs the depth that is configured, since it overrides no parameter, so the store rate
-at other depths is shown by the slice model. The models have not been run for this version of the
-plan. Their findings and counterexamples are added to this section once they have run, and each
-counterexample becomes a testbench case.
+The testbench runs the depth that is configured, since it overrides no parameter. Depth 1 is checked
+for deadlock in the message model; its store rate follows from the derivation above and is not
+measured. The models, what they leave out, their run times and their counterexamples are described in
+Hatfield-SMEM protocol models. Each counterexample is a testbench case: the three-requester merge
+(R3) and the sector with mask 0 (E8) in ``copy_cases``, weights of 0 (E4) in ``mixed_zero`` and
+``mixed_max``, and a weight lowered in mid-turn in ``arbitration``.

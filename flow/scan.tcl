@@ -112,12 +112,23 @@ if {$::env(SCAN_STEP) eq "stitch"} {
         incr i
       }
     }
-    # The flops of each clock domain follow each other, so that a chain changes domain at most once.
+    # The flops of each clock domain follow each other. The chain's main domain opens and closes it,
+    # so that scan_in and scan_out meet only that domain and the others sit between two lockups.
     set domains {}
     foreach flop $order {
       dict lappend domains [lindex $flop 3] $flop
     }
-    set order [concat {*}[dict values $domains]]
+    set main ""
+    dict for {source members} $domains {
+      if {$main eq "" || [llength $members] > [llength [dict get $domains $main]]} { set main $source }
+    }
+    set main_flops [dict get $domains $main]
+    set others {}
+    dict for {source members} $domains {
+      if {$source ne $main} { set others [concat $others $members] }
+    }
+    set cut [expr {[llength $main_flops] / 2}]
+    set order [concat [lrange $main_flops 0 [expr {$cut - 1}]] $others [lrange $main_flops $cut end]]
 
     # No chain may end on a synchroniser, whose first stage can go metastable.
     for {set j [expr {[llength $order] - 1}]} {$j >= 0} {incr j -1} {
@@ -159,7 +170,7 @@ if {$::env(SCAN_STEP) eq "stitch"} {
         set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${k}_$i"]
         [$latch findITerm D] connect $previous_net
         [$latch findITerm CLK] connect $previous_clock
-        set previous_net [odb::dbNet_create $block "scan_lockup_${k}_$i"]
+        set previous_net [odb::dbNet_create $block "scan_lockup_${k}_${i}_q"]
         [$latch findITerm Q] connect $previous_net
         $latch setLocation {*}[$previous_inst getLocation]
         $latch setPlacementStatus PLACED

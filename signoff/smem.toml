@@ -66,8 +66,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after synthesis"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains at each change of clock domain"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and enter through their own four-flop synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.weights_request", "u_ring.weights_ack", "u_ring.snapshot_request", "u_ring.snapshot_ack"]
+reason = "request and acknowledge of the weights and counter handshakes, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.weights_hold", "u_ring.snapshot_hold"]
+reason = "held stable while the request is high and captured on the synchronised request"
