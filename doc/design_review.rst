@@ -43,7 +43,7 @@ Ordinary operation
      - serious
      - Each merged requester is checked against every word already granted in the cycle.
      - bench ``copy_cases``; slice model
-     - pass (bench); model not yet run
+     - pass (bench and slice model)
    * - R4
      - "Conflict-free" was undefined at the bank pair; a pitch of 33 words replays half of each beat.
      - serious
@@ -104,7 +104,7 @@ Limits, errors and mode changes
      - A weight of 0 starves a requester, and all weights 0 grant nothing.
      - serious
      - A field value w gives w+1 wins a turn; the longest wait is stated.
-     - bench ``mixed_zero``, ``mixed_max``; message model
+     - bench ``mixed_zero``, ``mixed_max``; slice model
      - pass
    * - E5
      - Replay depth 1 fails the four-cycle store.
@@ -123,7 +123,7 @@ Limits, errors and mode changes
      - minor
      - Beats arbitrate in acceptance order; the next loads only when the head is done.
      - bench ``stores``; message model
-     - pass (bench)
+     - pass
    * - E8
      - A sector with mask 0 has no pending bits and loses its tag.
      - minor
@@ -196,7 +196,7 @@ Second review
      - Two ordinary flops follow the asynchronously cleared ones in each synchroniser, so the internal
        reset asserts on a clock edge too.
      - bench ``core_reset``; crossings check (reset scheme)
-     - pass (bench); crossings not run
+     - pass (bench; crossings on the placed database)
    * - S2
      - ``rd_en`` in the first cycle after ``rst_n`` rises is lost while the core is still in reset, and
        a ring packet is lost while ``ring_rst_n`` is synchronised.
@@ -244,7 +244,7 @@ placed, after both reviews.
        against a bound of 17).
      - serious
      - The turn ends when the count reaches or passes w + 1.
-     - turn-bound search (``make model``); bench ``arbitration``
+     - turn-bound search and slice model (``make model``); bench ``arbitration``
      - pass
    * - D2
      - A two-cycle core reset while the ring's request and the core's acknowledge are both high: the
