@@ -10,6 +10,7 @@ Run            Stage reached   WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC  
 trial-1        global route    -135.7     -28,346     -8.7       0         n/a    258.8 x 103.7
 trial-1 rerun  global route    -61.1      -2,890      -6.7       0         n/a    260.5 x 104.2
 cts-1          CTS, trial GR   -63.8      -1,500      -44.4      108       n/a    260.5 x 104.2
+cts-2          CTS             -49.4      -335        -48.8      n/a       n/a    260.5 x 104.2
 =============  ==============  =========  ==========  =========  ========  =====  ==============
 
 WNS, TNS and hold are read on the placed database for the trial runs, and after the tree's setup
