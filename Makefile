@@ -10,6 +10,7 @@ LOG_DIR = $(BUILD_DIR)/logs
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place groute check-floorplan check-floorplan-fails clean FORCE
 .PHONY: ci test model signoff-function signoff-early signoff
+.PHONY: fourstate fourstate-fails vt-share vt-share-fails
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/pins.odb
@@ -84,6 +85,53 @@ check-floorplan-fails: $(BUILD_DIR)/placed.odb
 	  echo "check-floorplan-fails: the check passed a rotated macro"; exit 1; \
 	else echo "check-floorplan-fails: the check failed as it must"; fi
 
+# FOUR-STATE RESET AND THRESHOLD SHARE
+FOURSTATE_DIR = build/fourstate
+FOURSTATE_FILES = tb/ICGx1_ASAP7_75t_R.sv tb/fakeregfile_128x64.sv
+FOURSTATE_TB = tests/fourstate/smem_fourstate_tb.sv
+VT_DIR = build/vt
+VT_OPENROAD = openroad -no_init -no_splash -exit -threads 1
+
+define fourstate_build
+	@mkdir -p $(FOURSTATE_DIR)
+	iverilog -g2012 -gsupported-assertions -s smem_fourstate_tb -o $(FOURSTATE_DIR)/$(1).vvp \
+	  $(FOURSTATE_FILES) $(2) $(FOURSTATE_TB)
+endef
+
+fourstate:
+	$(call fourstate_build,smem,$(RTL_FILES))
+	vvp -n $(FOURSTATE_DIR)/smem.vvp > $(FOURSTATE_DIR)/smem.log 2>&1; status=$$?; \
+	cat $(FOURSTATE_DIR)/smem.log; \
+	test $$status -eq 0 && grep -q '^FOURSTATE PASS' $(FOURSTATE_DIR)/smem.log
+
+# The store port's ready flop without its reset must fail the check at st_ready.
+fourstate-fails:
+	@mkdir -p $(FOURSTATE_DIR)
+	sed "/ready_q <= 1'b0;/d" rtl/smem_store_port.sv > $(FOURSTATE_DIR)/smem_store_port.sv
+	@if cmp -s rtl/smem_store_port.sv $(FOURSTATE_DIR)/smem_store_port.sv; then \
+	  echo "fourstate-fails: the patch changed nothing"; exit 1; fi
+	$(call fourstate_build,unreset,$(subst rtl/smem_store_port.sv,$(FOURSTATE_DIR)/smem_store_port.sv,$(RTL_FILES)))
+	@if vvp -n $(FOURSTATE_DIR)/unreset.vvp > $(FOURSTATE_DIR)/unreset.log 2>&1; then \
+	  cat $(FOURSTATE_DIR)/unreset.log; echo "fourstate-fails: the check passed a ready flop without reset"; exit 1; fi
+	@cat $(FOURSTATE_DIR)/unreset.log
+	@grep -q '^FOURSTATE FAIL' $(FOURSTATE_DIR)/unreset.log && grep -q '^unknown st_ready' $(FOURSTATE_DIR)/unreset.log \
+	  || { echo "fourstate-fails: the bench failed, but not at st_ready"; exit 1; }
+	@echo "fourstate-fails: the check failed as it must"
+
+vt-share:
+	@mkdir -p $(VT_DIR)
+	$(VT_OPENROAD) -log $(VT_DIR)/vt_share.log checks/vt_share.tcl
+
+# A limit of 0.1% must fail on the same database.
+vt-share-fails:
+	@mkdir -p $(VT_DIR)
+	@if VT_SLVT_LIMIT_PCT=0.1 $(VT_OPENROAD) -log $(VT_DIR)/vt_share_fails.log checks/vt_share.tcl; then \
+	  echo "vt-share-fails: the check passed at a limit of 0.1%"; exit 1; \
+	fi
+	@grep -q '^VT FAIL SLVT share' $(VT_DIR)/vt_share_fails.log \
+	  || { echo "vt-share-fails: the check failed, but not on the share"; exit 1; }
+	@echo "vt-share-fails: the check failed as it must"
+
 clean:
 	rm -rf $(BUILD_DIR)
 
@@ -106,6 +154,7 @@ signoff-early: $(BUILD_DIR)/placed.odb
 ci:
 	@mkdir -p build
 	python3 model/turn_bound.py
+	$(MAKE) fourstate fourstate-fails
 	$(MAKE) signoff-function > build/ci-function.log 2>&1 & function=$$!; \
 	$(MAKE) place check-floorplan check-floorplan-fails signoff-early > build/ci-flow.log 2>&1; flow=$$?; \
 	wait $$function; function_status=$$?; \
@@ -117,3 +166,9 @@ model:
 	$(MAKE) -C model model model-faults
 	python3 model/turn_bound.py
 	! python3 model/turn_bound.py --rule equal > /dev/null
+
+# The whole sign-off from a clean checkout: the flow to GDS and the hand-off views, every check of
+# the command, and the project's own checks.
+signoff: finish views
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) check-floorplan check-floorplan-fails fourstate fourstate-fails vt-share vt-share-fails
