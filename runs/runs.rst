@@ -9,9 +9,11 @@ Run            Stage reached   WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC  
 =============  ==============  =========  ==========  =========  ========  =====  ==============
 trial-1        global route    -135.7     -28,346     -8.7       0         n/a    258.8 x 103.7
 trial-1 rerun  global route    -61.1      -2,890      -6.7       0         n/a    260.5 x 104.2
+place-3        placement       -47.6      -1,204      -7.0       n/a       n/a    260.5 x 104.2
 cts-1          CTS, trial GR   -63.8      -1,500      -44.4      108       n/a    260.5 x 104.2
 cts-2          CTS             -49.4      -335        -48.8      n/a       n/a    260.5 x 104.2
 =============  ==============  =========  ==========  =========  ========  =====  ==============
 
 WNS, TNS and hold are read on the placed database for the trial runs, and after the tree's setup
-repair for cts-1 (hold after its stopped hold repair). Each run has its own record.
+repair for cts-1 (hold after its stopped hold repair). Each run has its own record, except place-3, the CI flow's placement at commit 8d7898f (slice gates
+without a reset term), whose figures are the placement step's own closing lines.

@@ -15,7 +15,7 @@ place; routing, GDS and the whole `signoff` run are the open work (see Status).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with 5% OCV | 1,000 ps, uncertainty 30 ps setup, 10 ps hold | setup WNS -49 ps, hold WNS -49 ps after the tree (placement parasitics) | cts-2 |
+| Core clock at SS, 0.63 V, 100 C, with 5% OCV | 1,000 ps, uncertainty 30 ps setup, 10 ps hold | setup WNS -47.6 ps after placement (ideal clocks); -49 ps setup and -49 ps hold after the tree | place-3, cts-2 |
 | Read latency, every macro | at most 5 cycles | 3 cycles at all 16 macros | bench `reads` |
 | Copy acceptance to tag | at most 6 cycles | 5 cycles | bench `copy_cases` |
 | Copy write rate, both ports saturated | at least 128 B/cycle | 128 B/cycle | bench `copy_workload` |
