@@ -312,7 +312,11 @@ Turn that ends only at exactly w+1 (``BUG_TURN`` with ``WEIGHT_WRITES``, slice m
   and a count of 8 keeps the turn for nine more wins after the ring writes
   weights (0, 0, 0), where ret1's bound is two cycles. The specification's
   rule ends the turn at that win, and the run with ``WEIGHTS`` writes passes.
-  Testbench case ``weights_write_during_turn``: the store holds a turn at
-  weight 15 against a conflicting ret1 sector, the ring writes weights
-  (0, 0, 0) after eight wins, and ret1 must be granted within two cycles of
-  the new weights reaching the arbiters.
+  Testbench case ``weights_write_during_turn`` (in the ``arbitration`` run):
+  the store holds turns at weight 15 against conflicting ret1 sectors, and
+  the ring writes weights (0, 0, 0) at 18 points spread over the turn. The
+  winner of every cycle is rebuilt from the pins. ret1 must never lose more
+  than the 16 wins of one store turn in a row, at least three writes must cut
+  a store turn short, and after the new weights are acknowledged no requester
+  may lose more than two cycles in a row. On a copy of the RTL with the
+  "equals" rule the case fails with 17 lost cycles.

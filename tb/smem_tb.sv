@@ -1262,6 +1262,7 @@ module smem_tb;
   // A sector is offered only while the port holds fewer than two. The pipeline tables leave open
   // when a sector waiting in the input register behind a full staging register moves on.
   bit feed_on = 0;
+  bit feed_beats = 0;
   int feed_port = 0;
   int feed_macro = 0;
   int feed_row = 0;
@@ -1271,6 +1272,8 @@ module smem_tb;
     #(clock_period * 0.15);
     if (feed_on && sector_queue[feed_port].size() + u_model.outstanding[feed_port].size() < 2)
       push_macro_sector(feed_port, feed_macro, feed_row, 2'b11);
+    if (feed_beats && beat_queue.size() < 2)
+      push_macro_beat(feed_macro, 8);
   end
 
   task automatic wait_cycle(int target);
@@ -1695,6 +1698,236 @@ module smem_tb;
         expected_losses[members[k]] += late[k];
   endtask
 
+  // WEIGHTS WRITE DURING A TURN
+  localparam int TURN_COPY_PORT = 1;
+  localparam int TURN_COPY_ROW = 13;         // no beat row, so ret1 is never merged with a beat
+  localparam int TURN_BEAT_ROWS = 8;
+  localparam logic [3:0] TURN_STORE_WEIGHT = 4'd15;
+  localparam int TURN_ZERO_BOUND = 2;        // (0 + 1) + (0 + 1) at weights 0
+  localparam int TURN_MID_MINIMUM = 3;
+
+  int turn_base;
+  bit turn_copy_asks [$];
+  bit turn_copy_wins [$];
+  bit turn_store_asks [$];
+  int turn_sector_accept [$];
+  int turn_sector_ask [$];
+  int turn_sector_grant [$];
+  int turn_writes = 0;
+  int turn_mid_writes = 0;
+  int turn_cut_wins;                         // store wins of the turn cut short
+  int turn_cut_grant;                        // the ret1 grant that ends it
+
+  // Requests and grants of the macro, one entry a cycle from turn_base. Only ret1 and the store ask,
+  // on different rows, so every cycle with a request has one winner, and the store wins exactly where
+  // it asks and ret1 is not granted. A beat must then take its eight grants between its request and
+  // its done cycle.
+  function automatic bit rebuild_turns(int sector_first, int beat_first, string label);
+    int beat_ask [$];
+    int beat_done [$];
+    int last = 0;
+    turn_sector_accept.delete();
+    turn_sector_ask.delete();
+    turn_sector_grant.delete();
+    turn_copy_asks.delete();
+    turn_copy_wins.delete();
+    turn_store_asks.delete();
+
+    for (int item = sector_first; item <= u_model.last_item(TURN_COPY_PORT); item++) begin
+      int ask = u_model.accept_of(TURN_COPY_PORT, item) + SECTOR_ARBITRATION;
+      if (item > sector_first && ask <= turn_sector_grant[$])
+        ask = turn_sector_grant[$] + 1;
+      turn_sector_accept.push_back(u_model.accept_of(TURN_COPY_PORT, item));
+      turn_sector_ask.push_back(ask);
+      turn_sector_grant.push_back(u_model.done_of(TURN_COPY_PORT, item) - GRANT_TO_PINS);
+      if (turn_sector_grant[$] < ask) begin
+        fail($sformatf("%s: ret1 sector accepted in cycle %0d complete in cycle %0d, before its first request can be granted",
+                       label, turn_sector_accept[$], turn_sector_grant[$] + GRANT_TO_PINS));
+        return 0;
+      end
+    end
+    for (int item = beat_first; item <= u_model.last_item(STORE); item++) begin
+      int ask = u_model.accept_of(STORE, item) + BEAT_ARBITRATION;
+      if (item > beat_first && ask <= beat_done[$])
+        ask = beat_done[$] + 1;
+      beat_ask.push_back(ask);
+      beat_done.push_back(u_model.done_of(STORE, item) - GRANT_TO_PINS);
+    end
+    if (turn_sector_ask.size() == 0 || beat_ask.size() == 0) begin
+      fail($sformatf("%s: no ret1 sector or no beat in the case", label));
+      return 0;
+    end
+
+    turn_base = turn_sector_ask[0] < beat_ask[0] ? turn_sector_ask[0] : beat_ask[0];
+    last = turn_sector_grant[$] > beat_done[$] ? turn_sector_grant[$] : beat_done[$];
+    for (int c = turn_base; c <= last; c++) begin
+      turn_copy_asks.push_back(0);
+      turn_copy_wins.push_back(0);
+      turn_store_asks.push_back(0);
+    end
+    foreach (turn_sector_ask[i]) begin
+      for (int c = turn_sector_ask[i]; c <= turn_sector_grant[i]; c++)
+        turn_copy_asks[c - turn_base] = 1;
+      turn_copy_wins[turn_sector_grant[i] - turn_base] = 1;
+    end
+    foreach (beat_ask[j])
+      for (int c = beat_ask[j]; c <= beat_done[j]; c++)
+        turn_store_asks[c - turn_base] = 1;
+
+    foreach (beat_ask[j]) begin
+      int wins = 0;
+      for (int c = beat_ask[j]; c <= beat_done[j]; c++)
+        if (!turn_copy_wins[c - turn_base])
+          wins++;
+      if (wins != TURN_BEAT_ROWS || turn_copy_wins[beat_done[j] - turn_base]) begin
+        fail($sformatf("%s: beat done in cycle %0d had %0d cycles without a ret1 grant from its request in cycle %0d, so not one grant a row",
+                       label, beat_done[j] + GRANT_TO_PINS, wins, beat_ask[j]));
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Lost cycles in a row are checked three ways. A store turn has at most 16 wins at weight 15 or
+  // less, also when the weight falls during it, and ret0 is idle, so ret1 never loses more than 16.
+  // From the cycle by which the core holds weights 0, and for every sector accepted after STATUS[1]
+  // read 1, a requester loses at most 2. A run of 2 to 15 store wins that starts after a ret1 grant
+  // and ends at the next one can only be a turn cut short by the write.
+  function automatic bit check_turns(int issued, int taken, int held, string label);
+    int copy_run = 0;
+    int copy_run_new = 0;
+    int store_run_new = 0;
+    bit after_copy_win = 0;
+    bit mid_turn = 0;
+    int lost [3] = '{0, 0, 0};
+
+    foreach (turn_copy_asks[k]) begin
+      int c = turn_base + k;
+      bit copy_lost = turn_copy_asks[k] && !turn_copy_wins[k];
+      bit store_lost = turn_store_asks[k] && turn_copy_wins[k];
+      if (copy_lost && !turn_store_asks[k])
+        fail($sformatf("%s: ret1 not granted in cycle %0d with no other request in the macro", label, c));
+      if (copy_lost)
+        lost[TURN_COPY_PORT]++;
+      if (store_lost)
+        lost[STORE]++;
+
+      if (copy_lost) begin
+        if (copy_run == 0)
+          after_copy_win = k > 0 && turn_copy_wins[k - 1];
+        copy_run++;
+        if (c >= taken)
+          copy_run_new++;
+      end else begin
+        if (copy_run > int'(TURN_STORE_WEIGHT) + 1)
+          fail($sformatf("%s: ret1 lost %0d cycles in a row up to cycle %0d, more than the %0d wins of a store turn at weight %0d or less",
+                         label, copy_run, c - 1, int'(TURN_STORE_WEIGHT) + 1, TURN_STORE_WEIGHT));
+        if (copy_run_new > TURN_ZERO_BOUND)
+          fail($sformatf("%s: ret1 lost %0d cycles in a row up to cycle %0d counted from cycle %0d, 10 ring cycles after the write, at most %0d at weights 0",
+                         label, copy_run_new, c - 1, taken, TURN_ZERO_BOUND));
+        if (turn_copy_wins[k] && after_copy_win && copy_run >= 2 && copy_run <= int'(TURN_STORE_WEIGHT) && c > issued) begin
+          mid_turn = 1;
+          turn_cut_wins = copy_run;
+          turn_cut_grant = c;
+        end
+        copy_run = 0;
+        copy_run_new = 0;
+      end
+
+      if (store_lost && c >= taken) begin
+        store_run_new++;
+      end else begin
+        if (store_run_new > TURN_ZERO_BOUND)
+          fail($sformatf("%s: store lost %0d cycles in a row up to cycle %0d counted from cycle %0d, 10 ring cycles after the write, at most %0d at weights 0",
+                         label, store_run_new, c - 1, taken, TURN_ZERO_BOUND));
+        store_run_new = 0;
+      end
+    end
+
+    foreach (turn_sector_ask[i])
+      if (turn_sector_accept[i] > held && turn_sector_grant[i] - turn_sector_ask[i] > TURN_ZERO_BOUND)
+        fail($sformatf("%s: ret1 sector accepted in cycle %0d, after STATUS[1] read 1 in cycle %0d, complete in cycle %0d, %0d lost cycles where weights 0 allow %0d",
+                       label, turn_sector_accept[i], held, turn_sector_grant[i] + GRANT_TO_PINS,
+                       turn_sector_grant[i] - turn_sector_ask[i], TURN_ZERO_BOUND));
+
+    expected_losses[TURN_COPY_PORT] += lost[TURN_COPY_PORT];
+    expected_losses[STORE] += lost[STORE];
+    return mid_turn;
+  endfunction
+
+  // The store at weight 15 and ret1 at weight 0 keep one macro busy, and WEIGHTS falls to 0 a given
+  // number of cycles after a ret1 grant.
+  task automatic weights_write_during_turn(int macro, int offset);
+    string label = $sformatf("weights_write_during_turn, macro %0d, write %0d cycles after a ret1 grant", macro, offset);
+    int sector_first;
+    int beat_first;
+    int aligned;
+    int issued;
+    int taken;
+    int held;
+    logic [31:0] status;
+
+    wait_idle();
+    set_weights(4'd0, 4'd0, TURN_STORE_WEIGHT);
+    session_begin(TURN_COPY_PORT);
+    sector_first = u_model.last_item(TURN_COPY_PORT) + 1;
+    beat_first = u_model.last_item(STORE) + 1;
+    feed_port = TURN_COPY_PORT;
+    feed_macro = macro;
+    feed_row = TURN_COPY_ROW;
+    feed_on = 1;
+    feed_beats = 1;
+
+    step(40);
+    aligned = u_model.cycle;
+    while (u_model.last_done[TURN_COPY_PORT] < aligned && u_model.cycle - aligned < 100)
+      step();
+    if (u_model.last_done[TURN_COPY_PORT] < aligned)
+      fail($sformatf("%s: no ret1 completion within 100 cycles against the store", label));
+    step(offset);
+
+    issued = u_model.cycle;
+    open_loss_limits();
+    ring_write(WEIGHTS, 32'h0);
+
+    // ring_write returns once the acknowledge has left, a ring cycle after the edge that wrote
+    // WEIGHTS. Counting the 10 ring cycles from there, and taking the cycle in which the STATUS
+    // response is seen, is the widest reading of when the arbiters hold weights 0.
+    fork
+      begin
+        repeat (10) @(posedge ring_clk);
+        step();
+        taken = u_model.cycle;
+      end
+      begin
+        status = '0;
+        for (int i = 0; i < 20 && !status[1]; i++)
+          ring_read(STATUS, status);
+        held = u_model.cycle;
+        if (!status[1])
+          fail($sformatf("%s: STATUS[1] still 0 after 20 reads following the WEIGHTS write", label));
+      end
+    join
+    arbitration_weight = '{4'd0, 4'd0, 4'd0};
+    for (int r = 0; r < 3; r++)
+      u_model.loss_limit[r] = TURN_ZERO_BOUND;
+
+    wait_cycle((taken > held ? taken : held) + 60);
+    feed_on = 0;
+    feed_beats = 0;
+    wait_idle();
+
+    turn_writes++;
+    if (rebuild_turns(sector_first, beat_first, label) && check_turns(issued, taken, held, label)) begin
+      turn_mid_writes++;
+      $display("%s: written in cycle %0d, store turn cut after %0d wins with ret1 granted in cycle %0d, STATUS[1] read 1 in cycle %0d, weights 0 held by cycle %0d",
+               label, issued, turn_cut_wins, turn_cut_grant, held, taken);
+    end else begin
+      $display("%s: written in cycle %0d, no store turn cut short, STATUS[1] read 1 in cycle %0d, weights 0 held by cycle %0d",
+               label, issued, held, taken);
+    end
+  endtask
+
   task automatic run_arbitration();
     section("Counters after the core reset");
     check_counters("after reset");
@@ -1721,6 +1954,16 @@ module smem_tb;
       for (int port = 0; port < 2; port++)
         arbitration_session(macro, port, 1);
     check_counters("after weights 1, 1 and 13");
+
+    // Six macros, three writes each, at offsets spread over the 17 cycles of a store and a ret1 turn
+    section("weights_write_during_turn: WEIGHTS falls from 0, 0 and 15 to 0 while the store holds a turn");
+    for (int i = 0; i < 18; i++)
+      weights_write_during_turn(3 * (i / 3), (6 * i) % 17);
+    $display("weights_write_during_turn: %0d of %0d writes cut a store turn short", turn_mid_writes, turn_writes);
+    if (turn_mid_writes < TURN_MID_MINIMUM)
+      fail($sformatf("weights_write_during_turn: %0d writes cut a store turn short, at least %0d needed", turn_mid_writes,
+                     TURN_MID_MINIMUM));
+    check_counters("after weights_write_during_turn");
 
     read_sweep(0, 56);
   endtask
