@@ -10,7 +10,7 @@ LOG_DIR = $(BUILD_DIR)/logs
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place groute check-floorplan check-floorplan-fails clean FORCE
 .PHONY: ci test model signoff-function signoff-early signoff
-.PHONY: fourstate fourstate-fails vt-share vt-share-fails
+.PHONY: fourstate fourstate-fails vt-share vt-share-fails scan-shift scan-shift-fails
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/pins.odb
@@ -132,6 +132,52 @@ vt-share-fails:
 	  || { echo "vt-share-fails: the check failed, but not on the share"; exit 1; }
 	@echo "vt-share-fails: the check failed as it must"
 
+# SCAN SHIFT
+SCAN_DIR = build/scan
+SCAN_DB ?= $(BUILD_DIR)/placed.odb
+SCAN_REPORT = $(BUILD_DIR)/reports/scan_chains.txt
+SCAN_TB = tests/scan/smem_scan_tb.sv
+SCAN_KIT_MODELS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020, \
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+SCAN_MODELS = $(foreach vt,R L SL,$(SCAN_DIR)/cells_$(vt).v) tb/fakeregfile_128x64.sv
+SCAN_OPENROAD = openroad -no_init -no_splash -exit -threads 1
+
+# The kit's models are copied once for each threshold suffix. Their sequential outputs get a 20 ps
+# delay, because with zero delay a flop behind a deeper clock path would see its neighbour's new
+# value at the same edge.
+define scan_build
+	@mkdir -p $(SCAN_DIR)
+	@test -f $(SCAN_DB) || { echo "SCAN SHIFT FAIL: $(SCAN_DB) does not exist"; exit 1; }
+	@test -f $(SCAN_REPORT) || { echo "SCAN SHIFT FAIL: $(SCAN_REPORT) does not exist"; exit 1; }
+	SCAN_NETLIST=$(SCAN_DIR)/smem.v $(SCAN_OPENROAD) -log $(SCAN_DIR)/netlist.log checks/scan_netlist.tcl
+	for vt in R L SL; do \
+	  cat $(SCAN_KIT_MODELS) | sed -E -e 's/^(\s*)buf \((QN?), int_fwire_(IQN?)\);/\1buf #0.02 (\2, int_fwire_\3);/' \
+	    -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" > $(SCAN_DIR)/cells_$$vt.v || exit 1; \
+	done
+	@test $$(grep -c 'buf #0.02' $(SCAN_DIR)/cells_L.v) -eq 23 || { echo "SCAN SHIFT FAIL: the kit's flop outputs changed"; exit 1; }
+	$(2)
+	iverilog -g2012 -s smem_scan_tb -o $(SCAN_DIR)/$(1).vvp $(SCAN_MODELS) $(SCAN_DIR)/$(1).v $(SCAN_TB) \
+	  > $(SCAN_DIR)/$(1)_compile.log 2>&1 || { grep -v '^.*: sorry: ifnone' $(SCAN_DIR)/$(1)_compile.log; exit 1; }
+endef
+
+scan-shift:
+	$(call scan_build,smem)
+	vvp -n $(SCAN_DIR)/smem.vvp +chains=$(SCAN_REPORT) > $(SCAN_DIR)/smem.log 2>&1; status=$$?; \
+	cat $(SCAN_DIR)/smem.log; \
+	test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/smem.log
+
+# Chain 6 with the SI pin behind its first lockup latch left open must fail on that chain.
+scan-shift-fails:
+	$(call scan_build,broken,sed 's/\.SI(scan_lockup_6_414_q)/.SI()/' $(SCAN_DIR)/smem.v > $(SCAN_DIR)/broken.v)
+	@test $$(diff $(SCAN_DIR)/smem.v $(SCAN_DIR)/broken.v | grep -c '^<') -eq 1 \
+	  || { echo "scan-shift-fails: the patch did not open exactly one SI pin"; exit 1; }
+	@if vvp -n $(SCAN_DIR)/broken.vvp +chains=$(SCAN_REPORT) > $(SCAN_DIR)/broken.log 2>&1; then \
+	  cat $(SCAN_DIR)/broken.log; echo "scan-shift-fails: the check passed an open SI pin"; exit 1; fi
+	@cat $(SCAN_DIR)/broken.log
+	@grep -q '^SCAN SHIFT FAIL: 1 of' $(SCAN_DIR)/broken.log && grep -q '^chain  6 FAIL' $(SCAN_DIR)/broken.log \
+	  || { echo "scan-shift-fails: the bench failed, but not on chain 6 alone"; exit 1; }
+	@echo "scan-shift-fails: the check failed as it must"
+
 clean:
 	rm -rf $(BUILD_DIR)
 
@@ -171,4 +217,5 @@ model:
 # the command, and the project's own checks.
 signoff: finish views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) check-floorplan check-floorplan-fails fourstate fourstate-fails vt-share vt-share-fails
+	$(MAKE) check-floorplan check-floorplan-fails fourstate fourstate-fails vt-share vt-share-fails \
+	  scan-shift scan-shift-fails

@@ -90,7 +90,7 @@ var
   store : store_port_t;
   slice : array[slice_t] of slice_state_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function same_address(a : address_t; b : address_t) : boolean;
 begin

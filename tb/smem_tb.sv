@@ -372,7 +372,7 @@ module smem_tb;
     end
   end
 
-  // TEST HELPERS
+  // TEST TASKS
   task automatic step(int cycles = 1);
     repeat (cycles) begin
       @(posedge clk);
