@@ -144,7 +144,8 @@ SCAN_OPENROAD = openroad -no_init -no_splash -exit -threads 1
 
 # The kit's models are copied once for each threshold suffix. Their sequential outputs get a 20 ps
 # delay, because with zero delay a flop behind a deeper clock path would see its neighbour's new
-# value at the same edge.
+# value at the same edge. The gates that only feed timing-check conditions are dropped, which
+# cuts the run time by more than half, since Icarus ignores the checks.
 define scan_build
 	@mkdir -p $(SCAN_DIR)
 	@test -f $(SCAN_DB) || { echo "SCAN SHIFT FAIL: $(SCAN_DB) does not exist"; exit 1; }
@@ -152,7 +153,7 @@ define scan_build
 	SCAN_NETLIST=$(SCAN_DIR)/smem.v $(SCAN_OPENROAD) -log $(SCAN_DIR)/netlist.log checks/scan_netlist.tcl
 	for vt in R L SL; do \
 	  cat $(SCAN_KIT_MODELS) | sed -E -e 's/^(\s*)buf \((QN?), int_fwire_(IQN?)\);/\1buf #0.02 (\2, int_fwire_\3);/' \
-	    -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" > $(SCAN_DIR)/cells_$$vt.v || exit 1; \
+	    -e '/\/\/ Additional timing gates/,/specify/{/specify/!d}' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" > $(SCAN_DIR)/cells_$$vt.v || exit 1; \
 	done
 	@test $$(grep -c 'buf #0.02' $(SCAN_DIR)/cells_L.v) -eq 23 || { echo "SCAN SHIFT FAIL: the kit's flop outputs changed"; exit 1; }
 	$(2)

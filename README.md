@@ -24,7 +24,7 @@ place; routing, GDS and the whole `signoff` run are the open work (see Status).
 | Replay queue depth | 1 to 4, nearest 52,000 cells | 2 (53,558 cells at first synthesis) | trial-1 |
 | Cells | about 52,000 | 54,843 at synthesis, 62,191 placed, 82,877 after the tree (19,005 hold buffers) | trial-1 rerun, cts-2 |
 | Starting utilization | 47% of the area left by macros and halos | 47% (outline 260.5 x 104.2 um), 52.8% placed | trial-1 rerun |
-| Scan | 16 chains within 10% | 16 chains of 829 to 830 flops, lockup latches at domain changes | trial-1 |
+| Scan | 16 chains within 10% | 16 chains of 854 to 855 flops, 8 lockup latches, every chain shifts its pattern | scan shift on the placed database |
 | Pins | order of `flow/pin_order.txt`, south on M5 and M7 | floorplan check passes | trial-1 rerun |
 | SLVT share | at most 32% of cells | 0.5% after the tree | cts-2 |
 | Static IR drop | at most 3% per rail | not run | |
@@ -43,10 +43,11 @@ macros have only a typical timing view, so any figure of a path through a macro 
   ahead of the slice flops, and hold repair needs 19,005 buffers for the same reason (`runs/cts-2.rst`).
 - `signoff` checks passed so far: lock, design, bench, coverage, mutants (28 of 30 and 18 of 20), and
   on the placed database the early run (sdc, constrained, exceptions, taps), crossings and structure.
-- The project's own checks that run: the floorplan check, the four-state reset simulation and the
-  SLVT share, each with a case that makes it fail.
-- Not yet run: detailed routing, GDS, the whole `signoff` run, power and IR drop, and the scan shift
-  simulation, which is not written yet. The open items stand in `signoff/pending`.
+- The project's own checks that run: the floorplan check, the four-state reset simulation, the SLVT
+  share and the scan shift simulation (all 16 chains of 854 or 855 flops carry a 256-bit pattern on the
+  placed database), each with a case that makes it fail.
+- Not yet run: detailed routing, GDS, the whole `signoff` run, power and IR drop. The open items stand
+  in `signoff/pending`.
 - The RTL is not frozen, so the outline (260.496 x 104.220 um) is not yet part of the limits.
 
 ## Tools
@@ -68,5 +69,6 @@ through placement (`make place`), the floorplan check with its failing case, and
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make groute`, `make cts`, `make route`,
 `make finish`, `make views`, `make eco`, `make test` (bench only), `make fourstate`, `make vt-share`,
+`make scan-shift`,
 `make model` (outside CI), and `make signoff`, which builds every stage to GDS and runs the whole
 `signoff` command and the project's own checks. Build products go to `build/`.
