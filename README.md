@@ -41,7 +41,7 @@ macros have only a typical timing view, so any figure of a path through a macro 
 - The flow runs through scan stitching, placement, the clock tree and its repair. The store grant
   loop misses setup by 49 ps after the tree, because the tree clocks the loop's gates up to 300 ps
   ahead of the slice flops, and hold repair needs 19,005 buffers for the same reason (`runs/cts-2.rst`).
-- `signoff` checks passed so far: lock, design, bench, coverage, mutants (28 of 30 and 18 of 20), and
+- `signoff` checks passed so far: lock, design, bench, coverage, mutants (28 of 30, and 17 of 20 in control logic), and
   on the placed database the early run (sdc, constrained, exceptions, taps), crossings and structure.
 - The project's own checks that run: the floorplan check, the four-state reset simulation, the SLVT
   share and the scan shift simulation (all 16 chains of 854 or 855 flops carry a 256-bit pattern on the
