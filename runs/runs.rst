@@ -12,6 +12,7 @@ trial-1 rerun  global route    -61.1      -2,890      -6.7       0         n/a  
 place-3        placement       -47.6      -1,204      -7.0       n/a       n/a    260.5 x 104.2
 cts-1          CTS, trial GR   -63.8      -1,500      -44.4      108       n/a    260.5 x 104.2
 cts-2          CTS             -49.4      -335        -48.8      n/a       n/a    260.5 x 104.2
+route-1        global route    -49.4      -342        -48.8      3,048     n/a    260.5 x 104.2
 =============  ==============  =========  ==========  =========  ========  =====  ==============
 
 WNS, TNS and hold are read on the placed database for the trial runs, and after the tree's setup

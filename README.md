@@ -28,7 +28,7 @@ place; routing, GDS and the whole `signoff` run are the open work (see Status).
 | Pins | order of `flow/pin_order.txt`, south on M5 and M7 | floorplan check passes | trial-1 rerun |
 | SLVT share | at most 32% of cells | 0.5% after the tree | cts-2 |
 | Static IR drop | at most 3% per rail | not run | |
-| Global route | no overflow | 0 before the tree, 108 after it | trial-1 rerun, cts-1 |
+| Global route | no overflow | 0 before the tree, 3,048 after it with 18,953 hold buffers | trial-1 rerun, route-1 |
 
 Bench figures are from the ten testbench runs on the RTL at the commit that carries this README. The
 macros have only a typical timing view, so any figure of a path through a macro is an estimate.
@@ -41,6 +41,8 @@ macros have only a typical timing view, so any figure of a path through a macro 
 - The flow runs through scan stitching, placement, the clock tree and its repair. The store grant
   loop misses setup by 49 ps after the tree, because the tree clocks the loop's gates up to 300 ps
   ahead of the slice flops, and hold repair needs 19,005 buffers for the same reason (`runs/cts-2.rst`).
+  With those buffers global routing overflows by 3,048 (`runs/route-1.rst`), so the tree is the next
+  work.
 - `signoff` checks passed so far: lock, design, bench, coverage, mutants (28 of 30, and 17 of 20 in control logic), and
   on the placed database the early run (sdc, constrained, exceptions, taps), crossings and structure.
 - The project's own checks that run: the floorplan check, the four-state reset simulation, the SLVT
