@@ -74,7 +74,9 @@ flow/pin_order.txt: flow/pin_order.tcl
 	tclsh flow/pin_order.tcl > $@
 
 # CHECKS
-check-floorplan: $(BUILD_DIR)/placed.odb
+FLOORPLAN_DB ?= $(BUILD_DIR)/placed.odb
+
+check-floorplan: $(FLOORPLAN_DB)
 	CHECK_DB=$< $(OPENROAD) checks/floorplan.tcl
 
 # A macro turned to MY must fail the check.
@@ -216,7 +218,13 @@ model:
 
 # The whole sign-off from a clean checkout: the flow to GDS and the hand-off views, every check of
 # the command, and the project's own checks.
+# The own checks run on the final database even when the command fails, and the target fails
+# when either does.
 signoff: finish views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) check-floorplan check-floorplan-fails fourstate fourstate-fails vt-share vt-share-fails \
-	  scan-shift scan-shift-fails
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record > build/signoff.log 2>&1; echo $$? > build/signoff.status
+	tail -n 80 build/signoff.log
+	$(MAKE) -k check-floorplan check-floorplan-fails fourstate fourstate-fails vt-share vt-share-fails \
+	  scan-shift scan-shift-fails FLOORPLAN_DB=$(BUILD_DIR)/final.odb SCAN_DB=$(BUILD_DIR)/final.odb \
+	  VT_DB=$(BUILD_DIR)/final.odb; echo $$? > build/checks.status
+	@echo "signoff exit $$(cat build/signoff.status), own checks exit $$(cat build/checks.status)"
+	test $$(cat build/signoff.status) -eq 0 -a $$(cat build/checks.status) -eq 0

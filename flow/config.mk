@@ -85,6 +85,6 @@ MAX_FANOUT = 24
 # GLOBAL ROUTE
 SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS = M4-M7
-# After the clock tree the middle cut overflowed by 108 (M6 51, M4 30, M2 14) at 48% average use
-# (run cts-1), so the global router keeps less of each layer in reserve.
-LAYER_ADJUSTMENT = 0.15
+# A reserve of 15% let the router take a denser first solution that it could not repair once hold
+# buffers had filled the slice band (3,048 overflow, run route-1), so each layer keeps 25% again.
+LAYER_ADJUSTMENT = 0.25

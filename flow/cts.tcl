@@ -10,6 +10,9 @@ set_input_delay -clock clk -min 0 [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 set_dont_use $::env(PLACE_DONT_USE)
+# The platform bars every *xp* cell, which takes the delay cells too. Hold repair then needs about
+# twice as many buffers (run route-1: 18,953), so the delay cells are freed for it.
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
@@ -82,7 +85,8 @@ proc ungated_leaf {register} {
   return $leaf
 }
 
-# Moves the given clock pins from their net to a new buffer at their centre.
+# Moves the given clock pins from their net to a new buffer at their centre. The net takes the name,
+# and the buffer the name with _buffer, because a netlist can't give both one name.
 proc buffer_sinks {pins name} {
   set block [ord::get_db_block]
   set source [[lindex $pins 0] getNet]
@@ -93,7 +97,7 @@ proc buffer_sinks {pins name} {
     incr x [expr {([$box xMin] + [$box xMax]) / 2}]
     incr y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] ${name}_buffer]
   $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
@@ -140,7 +144,7 @@ dict for {name pin} $port_gates {
 puts "port trunk: [llength $port_sinks] sinks, [dict size $port_gates] of them clock gates"
 
 buffer_sinks $port_sinks clk_port
-set trunk [$block findInst clk_port]
+set trunk [$block findInst clk_port_buffer]
 set core [$block getCoreArea]
 $trunk setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {[$core yMin] + 5 * [$block getDbUnitsPerMicron]}]
 
@@ -195,7 +199,7 @@ foreach gate [$block getInsts] {
 # them a separate tree and delay its root by a long chain to match the gated branches.
 set core_sinks {}
 foreach pin [$clock_net getITerms] {
-  if {[$pin isInputSignal] && [[$pin getInst] getName] ne "clk_port"} { lappend core_sinks $pin }
+  if {[$pin isInputSignal] && [[$pin getInst] getName] ne "clk_port_buffer"} { lappend core_sinks $pin }
 }
 buffer_sinks $core_sinks clk_core
 foreach name {clk_core clk_port ring_clk} {
@@ -238,6 +242,7 @@ foreach macro $macros {
 estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
+source [file join [file dirname [info script]] scan_reorder.tcl]
 write_db $::env(BUILD_DIR)/cts_tree.odb
 
 # CONSTRAINTS AFTER THE TREE
@@ -264,6 +269,32 @@ report_tns -min
 # ELECTRICAL REPAIR
 # Scan stitching after placement leaves the scan enable and the chains unbuffered.
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+
+# PORT INPUT DELAY CELLS
+# Port inputs have a minimum delay of 0 from the mean arrival, and the return ports' registers are
+# clocked up to 50 ps after the mean at the fast corner, so about 3,000 input paths miss hold by a
+# median of 50 ps before repair. An input buffer that drives register data pins alone becomes a delay
+# cell, which takes a part of that without a cell more.
+set delayed 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set registers_only 1
+  foreach pin [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$pin isOutputSignal]} continue
+    if {![string match SDF* [[[$pin getInst] getMaster] getName]] || [[$pin getMTerm] getName] ne "D"} {
+      set registers_only 0
+    }
+  }
+  if {!$registers_only} continue
+  $buffer swapMaster [[ord::get_db] findMaster $::env(INPUT_DELAY_CELL)]
+  incr delayed
+}
+puts "port inputs: $delayed input buffers became $::env(INPUT_DELAY_CELL)"
+estimate_parasitics -placement
 
 # TIMING REPAIR
 # Scan hops between clock branches need about 13,000 hold buffers, past the default cap of 20% of

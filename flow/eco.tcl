@@ -13,6 +13,7 @@ set_input_delay {*}[at_mean_arrival clk] -max 400 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_dont_use $::env(PLACE_DONT_USE)
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # PARASITICS
