@@ -29,7 +29,7 @@ endef
 $(BUILD_DIR)/synth.hash: FORCE
 	$(call hash,$(RTL_FILES) flow/synth.tcl $(SYNTH_ABC_SCRIPT),$(RTL_FILES) $(SYNTH_MAP_LIBS) $(SYNTH_DFF_LIB) $(SYNTH_BLACKBOX_LIBS) $(SYNTH_LATCH_MAP) $(SYNTH_CLOCK_PS) $(DONT_USE_CELLS) $(TIE_HIGH) $(TIE_LOW) $(SYNTH_BUFFER) $(SCAN_SYNC_MODULES))
 $(BUILD_DIR)/floorplan.hash: $(BUILD_DIR)/synth.v FORCE
-	$(call hash,$< flow/floorplan.tcl,$(UTILIZATION) $(ASPECT_RATIO) $(MACRO_HALO_UM) $(CORE_MARGIN_UM) $(TAP_CELL) $(TAP_DISTANCE_UM) $(SCAN_FLOP))
+	$(call hash,$< flow/floorplan.tcl,$(UTILIZATION) $(ASPECT_RATIO) $(OUTLINE_UM) $(MACRO_HALO_UM) $(CORE_MARGIN_UM) $(TAP_CELL) $(TAP_DISTANCE_UM) $(SCAN_FLOP))
 $(BUILD_DIR)/scan_replace.hash: $(BUILD_DIR)/floorplan.odb FORCE
 	$(call hash,$< flow/scan.tcl,$(SCAN_FLOP))
 $(BUILD_DIR)/pdn.hash: $(BUILD_DIR)/scan_replace.odb FORCE

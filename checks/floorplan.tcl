@@ -32,8 +32,12 @@ foreach name {SIGNAL_LAYERS CLOCK_LAYERS} {
 }
 
 # OUTLINE
+# The die must be the outline frozen with the RTL, 260.064 x 104.220 um.
 set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - 2.5) > 0.05} { fail [format "outline %.3f:1, not 5:2" $aspect] }
+if {abs([microns [$die dx]] - 260.064) > 0.001 || abs([microns [$die dy]] - 104.220) > 0.001} {
+  fail [format "outline %.3f x %.3f um, not the frozen 260.064 x 104.220 um" [microns [$die dx]] [microns [$die dy]]]
+}
 set macros {}
 set macro_area 0.0
 set cell_area 0.0

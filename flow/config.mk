@@ -47,6 +47,8 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DF
 # FLOORPLAN
 UTILIZATION = 0.47
 ASPECT_RATIO = 2.5
+# Frozen with the RTL. It is what the utilization and aspect ratio above give for the frozen netlist.
+OUTLINE_UM = 260.064 104.220
 MACRO_HALO_UM = 2.0
 CORE_MARGIN_UM = 1.08
 TAP_CELL = TAPCELL_ASAP7_75t_L

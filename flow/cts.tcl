@@ -23,38 +23,6 @@ proc is_sequential {master} {
   return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DLL|DHL|ICG|ASYNC)} [$master getName]]}]
 }
 
-# Registers that a port reaches, or that reach a port, through logic alone.
-proc port_registers {block} {
-  set found [dict create]
-  foreach bterm [$block getBTerms] {
-    if {![regexp {^(ret|st_|rd_|cpl)} [$bterm getName]]} continue
-    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    set frontier [list [$bterm getNet]]
-    set seen [dict create]
-    while {[llength $frontier]} {
-      set next {}
-      foreach net $frontier {
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal] == $forward} continue
-          set inst [$iterm getInst]
-          if {[is_sequential [$inst getMaster]]} {
-            if {![[$inst getMaster] isBlock]} { dict set found [$inst getName] $inst }
-            continue
-          }
-          foreach other [$inst getITerms] {
-            if {[$other getNet] eq "NULL" || [[$other getMTerm] getSigType] in {POWER GROUND}} continue
-            if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} { lappend next [$other getNet] }
-          }
-        }
-      }
-      set frontier $next
-    }
-  }
-  return [dict values $found]
-}
-
 # The instance that drives a net, or NULL for a port.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -111,6 +79,32 @@ proc buffer_sinks {pins name} {
   return $net
 }
 
+# Splits pins at the median of their wider side until each group has at most size pins and spans at
+# most span in either direction.
+proc location_groups {pins size span} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] < 2 || ([llength $pins] <= $size && $width <= $span && $height <= $span)} {
+    return [list $pins]
+  }
+  set keyed {}
+  foreach pin $pins x $xs y $ys { lappend keyed [list [expr {$width >= $height ? $x : $y}] $pin] }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set first {}
+  set second {}
+  foreach item [lrange $keyed 0 [expr {$half - 1}]] { lappend first [lindex $item 1] }
+  foreach item [lrange $keyed $half end] { lappend second [lindex $item 1] }
+  return [concat [location_groups $first $size $span] [location_groups $second $size $span]]
+}
+
 # MACRO CLOCK PINS
 # The macros leave the clock net while the tree is built. Otherwise the builder gives them a macro tree
 # of their own, clocked well before the registers.
@@ -120,33 +114,6 @@ foreach inst [$block getInsts] {
   lappend macros $inst
   foreach pin {rclk wclk} { [$inst findITerm $pin] disconnect }
 }
-
-# PORT TRUNK
-# The port registers, and the clock gates in front of them, move to a buffer of their own at the
-# south middle, whose subtree the builder then balances against the rest.
-set clock_net [$block findNet clk]
-set port_sinks {}
-set port_gates [dict create]
-foreach register [port_registers $block] {
-  set pin [$register findITerm CLK]
-  if {[$pin getNet] eq $clock_net} {
-    lappend port_sinks $pin
-    continue
-  }
-  set gate [net_driver [$pin getNet]]
-  if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
-    dict set port_gates [$gate getName] [$gate findITerm CLK]
-  }
-}
-dict for {name pin} $port_gates {
-  if {[$pin getNet] eq $clock_net} { lappend port_sinks $pin }
-}
-puts "port trunk: [llength $port_sinks] sinks, [dict size $port_gates] of them clock gates"
-
-buffer_sinks $port_sinks clk_port
-set trunk [$block findInst clk_port_buffer]
-set core [$block getCoreArea]
-$trunk setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {[$core yMin] + 5 * [$block getDbUnitsPerMicron]}]
 
 # CLOCK GATE CLONES
 # A gate with many registers is cloned, one clone for each group of registers in a column of the block,
@@ -193,26 +160,26 @@ foreach gate [$block getInsts] {
   puts "[$gate getName]: [llength $loads] registers, $groups gates"
 }
 
-# CORE AND PORT BRANCHES
-# The clock splits at the root into a branch for the core and the port trunk. Registers that hang on
-# a clock net beside clock gates get a buffer of their own, because the builder would otherwise give
-# them a separate tree and delay its root by a long chain to match the gated branches.
-set core_sinks {}
-foreach pin [$clock_net getITerms] {
-  if {[$pin isInputSignal] && [[$pin getInst] getName] ne "clk_port_buffer"} { lappend core_sinks $pin }
-}
-buffer_sinks $core_sinks clk_core
-foreach name {clk_core clk_port ring_clk} {
+# UNGATED REGISTERS
+# The gates and the registers without one share one tree from the clock pin, with the port registers
+# in it. Registers without a gate are grouped by location, each group behind a buffer near it, so that
+# their branches are as deep as the gated ones. On one buffer of their own, their leaves spanned the
+# block and came up to 88 ps after their neighbours.
+set span [expr {round($::env(CTS_REGISTER_SPAN_UM) * [$block getDbUnitsPerMicron])}]
+foreach name {clk ring_clk} {
   set registers {}
   foreach pin [[$block findNet $name] getITerms] {
     if {[$pin isInputSignal] && [regexp {^(DFF|SDF|DLL|DHL|ASYNC)} [[[$pin getInst] getMaster] getName]]} {
       lappend registers $pin
     }
   }
-  if {[llength $registers]} {
-    buffer_sinks $registers ${name}_registers
-    puts "$name: [llength $registers] ungated registers moved to a buffer"
+  if {![llength $registers]} continue
+  set index 0
+  foreach group [location_groups $registers $::env(CTS_REGISTER_GROUP) $span] {
+    buffer_sinks $group ${name}_registers_$index
+    incr index
   }
+  puts "$name: [llength $registers] ungated registers moved to $index buffers"
 }
 global_connect
 
@@ -223,11 +190,15 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # MACROS ON THE REGISTER TREE
-# Each macro joins the ungated leaf that clocks its slice's write register (or that register's gate),
-# through a buffer of its own beside its two clock pins, which load 25 fF each.
+# Each macro joins the net one level above the ungated leaf that clocks its slice's write register (or
+# that register's gate), through a buffer of its own for its two clock pins, which load 25 fF each.
+# The pins lie 32 um up the macro's edge with no row beside them, and the buffer's wire to them adds
+# about 50 ps, which on the leaf itself clocked the macro after its write registers.
 set index 0
 foreach macro $macros {
   set leaf [ungated_leaf [driving_register [$macro findITerm {waddr_in[0]}]]]
+  set driver [net_driver $leaf]
+  if {$driver ne "NULL" && [$driver findITerm A] ne "NULL"} { set leaf [[$driver findITerm A] getNet] }
   set pins {}
   foreach pin {rclk wclk} {
     [$macro findITerm $pin] connect $leaf
@@ -271,10 +242,10 @@ report_tns -min
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 
 # PORT INPUT DELAY CELLS
-# Port inputs have a minimum delay of 0 from the mean arrival, and the return ports' registers are
-# clocked up to 50 ps after the mean at the fast corner, so about 3,000 input paths miss hold by a
-# median of 50 ps before repair. An input buffer that drives register data pins alone becomes a delay
-# cell, which takes a part of that without a cell more.
+# Port inputs have a minimum delay of 0 from the mean arrival, and the derates act on the whole clock
+# path on both sides, so about 2,900 input paths miss hold by a median of 24 ps at the fast corner
+# before repair. An input buffer that drives register data pins alone becomes a delay cell, which
+# takes most of that without a cell more.
 set delayed 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT"} continue

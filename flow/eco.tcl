@@ -52,7 +52,20 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) \
   -max_utilization $::env(MAX_UTILIZATION_PCT) -verbose
+
+# Cells that the repair left alone are locked while the new and resized ones are legalised, so that
+# their wires stay valid.
+set after [layout_state $block]
+set locked {}
+foreach inst [$block getInsts] {
+  set key inst:[$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $before $key] || [dict get $before $key] ne [dict get $after $key]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # WIRES OF CHANGED NETS

@@ -43,6 +43,10 @@ set height [expr {$width / $::env(ASPECT_RATIO)}]
 # The width is a multiple of both the site and the M5 pitch, the height of two rows.
 set width [expr {ceil($width / 0.432) * 0.432}]
 set height [expr {round($height / 0.54) * 0.54}]
+puts [format "outline by the utilization rule %.3f x %.3f um" $width $height]
+
+# The outline was fixed at RTL freeze, so a later netlist keeps it.
+lassign $::env(OUTLINE_UM) width height
 set margin $::env(CORE_MARGIN_UM)
 initialize_floorplan -site $::env(SITE) -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
