@@ -274,3 +274,15 @@ placed, after both reviews.
      - None: global route of the trial netlist has no overflow, so the fallback is not needed.
      - trial global route
      - pass: 0 overflow
+   * - D6
+     - The port band's own clock trunk (a root branch of its own, balanced against the core branch)
+       added two root stages and 84 balancing delay buffers, about 100 ps of insertion on every
+       register. With 5% OCV on the whole clock path, the port inputs, whose minimum delay is 0 from
+       the mean arrival, then missed hold by a median of 50 ps, and repair needed about 19,000
+       buffers (runs cts-2, route-1).
+     - serious
+     - One tree from the clock pin, with the port registers in it, ungated registers in location
+       groups and the scan chains reordered by leaf after the tree. The plan's clocking section
+       states the change.
+     - clock tree stage; sign-off clocks check (port-register rule)
+     - 4,787 hold buffers and setup -11 ps after the tree (run pass-1)

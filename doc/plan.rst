@@ -137,11 +137,27 @@ halos plus the cell area over 0.47.
   The cells then fill 46.9% of the 15,768 um2 outside the macros and halos.
 
 The first synthesis gives the real cell area with scan, which replaces the 7,400 um2 in this rule.
-With the measured 9,230 um2 of cells with scan flops (run trial-1 rerun) the rule gives
+With the measured 9,230 um2 of cells with scan flops (run trial-1 rerun) the rule gave
 (7,436 + 9,230 / 0.47) = 27,075 um2 and an outline of 260.496 x 104.220 um, 8% wider than the
 estimate below. The figures below are the plan's derivation at 240.7 um; the macro pitch and channels
-scale with the width (7.78 um channels at 260.5 um). The outline is frozen at RTL freeze and then joins
-the sign-off limits.
+scale with the width (7.78 um channels at 260 um).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6d87550. Its netlist has 9,219 um2 of cells with scan flops, and the rule
+gives (7,436 + 9,219 / 0.47) = 27,051 um2. The outline is fixed at that value (``OUTLINE_UM`` in the
+flow settings, held by the floorplan check):
+
+=========== ========= ========== ===========
+Area        Width um  Height um  Area um2
+=========== ========= ========== ===========
+Die         260.064   104.220    27,103.9
+Core        257.904   102.060    26,321.7
+=========== ========= ========== ===========
+
+The core is inset by 1.08 um on every side. Later RTL changes need a reason from a report, a review
+or a failing test, and keep this outline.
 
 Macro row:
 
@@ -336,23 +352,31 @@ Clocking
 
 * ``clk`` enters at the north middle, above the channel between macros 7 and 8, and runs down that
   channel on M5 to the top of the slice band.
-* The register tree feeds the slices (about 8,200 flops), the crossbar band and the core side of the
-  ring slave. The macros' clock pins are disconnected before the tree is built and then hung on the
-  leaf net of their slice's write register, so macro and write register share a leaf.
-* A branch continues south to the port band and drives a trunk of its own along it, with one tap for
-  each macro slot (16 taps, about 256 registers each). We place the trunk buffers by script and build
-  only the tap nets with ``clock_tree_synthesis -clk_nets``.
+* One tree from the clock pin feeds the slices (about 8,200 flops), the crossbar band, the port band
+  and the core side of the ring slave. The macros' clock pins are disconnected before the tree is
+  built and then hung, through a buffer of their own, on the net one level above the leaf of their
+  slice's write register, because the buffer's wire up the macro edge adds about 50 ps.
+* A clock gate with more than 96 registers is cloned, one clone for each group of registers by
+  location, each placed at the centre of its group. Registers without a gate are grouped by location
+  (at most 48 within 40 um), each group behind a buffer of its own, so that their branches are as
+  deep as the gated ones.
+* The port band has no trunk of its own. A separate port branch added two root stages and 84
+  balancing delay buffers, about 100 ps more insertion on every register, and with 5% OCV on the
+  whole clock path that cost hold at every port input. Its registers sit in the common tree within
+  10 ps of the mean arrival.
+* After the tree the scan chains are reordered inside each clock domain so that neighbours share a
+  leaf, and input buffers that feed only register data pins become ``HB4xp67`` delay cells. Hold
+  repair may use the ``HB`` delay cells, which the platform otherwise bars.
 * Port registers must lie within 30 ps of their mean clock arrival at every corner, and clock slew at
   the registers must be at most 60 ps at the typical corner.
 * The tree is built with M5 wire parasitics (``set_wire_rc -clock -layer M5``, 19.3 ohm and 0.172 fF a
-  um) in place of the platform's 51.4 ohm a um. We plan for about 300 ps of insertion delay on
-  ``clk`` (estimate).
+  um) in place of the platform's 51.4 ohm a um. We planned for about 300 ps of insertion delay on
+  ``clk``. The tree gives about 350 ps at the slow corner and 200 ps at the fast one before routing.
 * ``ring_clk`` enters beside ``clk`` and has a small tree of two levels for the ring-domain flops of
   the ring slave.
 * Every register group with a load enable sits behind a ``smem_clock_gate`` (``ICGx1``, enable ORed
-  with the domain's synchronised reset, SE on ``scan_en``). Gates are instantiated by location. A
-  port's input register has one gate for each macro slot, and a slice has one for each register group,
-  about 165 gates in all.
+  with the domain's synchronised reset, SE on ``scan_en``). A port's input register has one gate
+  in the RTL, and a slice has one for each register group, about 170 gates in all before cloning.
 * In ``shift`` both clocks run at 100 MHz and are timed together. ``scan_en`` is held at 1 there and at
   0 in ``func`` by case analysis.
 * A ``DLLx1`` lockup latch sits at every change of clock domain in a chain, in both directions.
@@ -501,11 +525,13 @@ Murphi models      ``make model``, outside CI: a message model at replay depths 
                    model of the slice pipeline at depth 2, both at two bank pairs, two rows and both
                    ports, checking ownership, data, order, bounded waits and deadlock
 gate level         the testbench on the synthesised and the final netlist
-coverage, mutants  mutants from the first landing whose testbench passes, coverage from RTL freeze
+coverage, mutants  mutants from the first landing whose testbench passes, coverage from RTL freeze (both
+                   in CI)
 own scripts        scan shift simulation through every chain, four-state Icarus simulation (no control
-                   output unknown after reset), SLVT share at most 32%, utilization, port-register
-                   skew, pin order, chain balance, floorplan check (outline, halos, macro orientation,
-                   pin sides, routing layers)
+                   output unknown after reset), SLVT share at most 32%, and the floorplan check
+                   (frozen outline, utilization, halos, macro orientation, pin order and sides,
+                   routing layers, chain balance). Port-register skew and insertion delay are
+                   sign-off's own clocks check, so no script repeats them.
 ================== ===================================================================================
 
 The testbench runs the depth that is configured, since it overrides no parameter. Depth 1 is checked

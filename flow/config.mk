@@ -87,6 +87,7 @@ MAX_FANOUT = 24
 # GLOBAL ROUTE
 SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS = M4-M7
-# A reserve of 15% let the router take a denser first solution that it could not repair once hold
-# buffers had filled the slice band (3,048 overflow, run route-1), so each layer keeps 25% again.
-LAYER_ADJUSTMENT = 0.25
+# Reserve of each layer for the detailed router. At a flat 25% the middle cut ran short of horizontal
+# tracks (367 overflow on M2, M4 and M6 after five rounds, run pass-1) while M7 was 18% used. M4 and
+# M6 have little pin access to serve, so they keep less (32 overflow after five rounds).
+LAYER_ADJUSTMENT = M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25

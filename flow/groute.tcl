@@ -7,7 +7,9 @@ set report_dir $::env(BUILD_DIR)/reports
 # GLOBAL ROUTE
 # A trial on the signal layers alone, before the clock tree, to see whether the crossbar fits.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
+foreach {layer reserve} $::env(LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $reserve
+}
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/groute_congestion.rpt
 
 # TIMING

@@ -9,7 +9,9 @@ set_thread_count $::env(ROUTE_THREADS)
 # GLOBAL ROUTE
 # Overflow stops the stage here, ahead of detailed routing.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
+foreach {layer reserve} $::env(LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $reserve
+}
 global_route -verbose -congestion_report_file $report_dir/route_congestion.rpt
 write_db $::env(BUILD_DIR)/route_global.odb
 
