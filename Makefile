@@ -8,7 +8,7 @@ LOG_DIR = $(BUILD_DIR)/logs
 
 .EXPORT_ALL_VARIABLES:
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place groute check-floorplan check-floorplan-fails clean FORCE
+.PHONY: synth floorplan place groute check-floorplan check-floorplan-fails clean pictures FORCE
 .PHONY: ci test model signoff-function signoff-early signoff
 .PHONY: fourstate fourstate-fails vt-share vt-share-fails scan-shift scan-shift-fails
 
@@ -228,3 +228,10 @@ signoff: finish views
 	  VT_DB=$(BUILD_DIR)/final.odb; echo $$? > build/checks.status
 	@echo "signoff exit $$(cat build/signoff.status), own checks exit $$(cat build/checks.status)"
 	test $$(cat build/signoff.status) -eq 0 -a $$(cat build/checks.status) -eq 0
+
+# PICTURES
+# The final layout and its clock nets, drawn offscreen.
+pictures: $(BUILD_DIR)/final.odb
+	@mkdir -p $(BUILD_DIR)/pictures
+	PICTURE_DB=$< PICTURE_DIR=$(BUILD_DIR)/pictures QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_settings \
+	  -log $(LOG_DIR)/pictures.log flow/pictures.tcl > $(LOG_DIR)/pictures.out

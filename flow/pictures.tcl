@@ -1,0 +1,17 @@
+read_db $::env(PICTURE_DB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set area [list 0 0 [expr {[$die xMax] / double([$block getDbUnitsPerMicron])}] \
+  [expr {[$die yMax] / double([$block getDbUnitsPerMicron])}]]
+
+# LAYOUT
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -area $area -width 1600 $::env(PICTURE_DIR)/layout.png
+
+# CLOCK NETS
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Clock" visible true
+gui::set_display_controls "Instances/StdCells/*" visible false
+save_image -area $area -width 1600 $::env(PICTURE_DIR)/clock.png
