@@ -47,8 +47,10 @@ VIEW_CORNERS = slow typical fast
 # HASHES
 $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/placed.odb FORCE
 	$(call hash,$< flow/cts.tcl flow/scan_reorder.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_GATE_FANOUT) $(CTS_REGISTER_GROUP) $(CTS_REGISTER_SPAN_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(INPUT_DELAY_CELL) $(HOLD_CELLS) $(HOLD_BUFFER_PCT) $(MAX_UTILIZATION_PCT) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT) $(PLACE_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
-$(BUILD_DIR)/route.hash: $(BUILD_DIR)/cts.odb FORCE
-	$(call hash,$< flow/route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYER_ADJUSTMENT) $(ROUTE_THREADS) $(FILL_CELLS))
+$(BUILD_DIR)/route_global.hash: $(BUILD_DIR)/cts.odb FORCE
+	$(call hash,$< flow/route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYER_ADJUSTMENT))
+$(BUILD_DIR)/route.hash: $(BUILD_DIR)/route_global.odb FORCE
+	$(call hash,$< flow/detail_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_THREADS) $(FILL_CELLS))
 $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.odb FORCE
 	$(call hash,$< flow/eco.tcl $(wildcard $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(ROUTE_THREADS) $(FILL_CELLS))
 $(BUILD_DIR)/finish.hash: $(FINISH_INPUT) FORCE
@@ -60,8 +62,12 @@ $(BUILD_DIR)/views.hash: $(BUILD_DIR)/final.odb FORCE
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.hash
 	$(OPENROAD) -log $(LOG_DIR)/cts.log flow/cts.tcl > $(LOG_DIR)/cts.out
 
+# Overflow stops the first, so that detailed routing starts only from a clean global route.
+$(BUILD_DIR)/route_global.odb: $(BUILD_DIR)/route_global.hash
+	$(OPENROAD) -log $(LOG_DIR)/route_global.log flow/route.tcl > $(LOG_DIR)/route_global.out
+
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.hash
-	$(OPENROAD) -log $(LOG_DIR)/route.log flow/route.tcl > $(LOG_DIR)/route.out
+	$(OPENROAD) -log $(LOG_DIR)/route.log flow/detail_route.tcl > $(LOG_DIR)/route.out
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
 	$(OPENROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl > $(LOG_DIR)/eco.out

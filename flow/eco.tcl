@@ -92,9 +92,7 @@ puts "wires removed from [dict size $touched] nets"
 global_route -end_incremental
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
-  -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1] \
-  -output_drc $report_dir/eco_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/eco_antennas.txt
 
 # FILL

@@ -13,7 +13,6 @@ foreach {layer reserve} $::env(LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $reserve
 }
 global_route -verbose -congestion_report_file $report_dir/route_congestion.rpt
-write_db $::env(BUILD_DIR)/route_global.odb
 
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -31,15 +30,4 @@ foreach corner {slow fast} {
 # The kit's technology LEF has no antenna rules and its library no diode, so this is a check alone.
 check_antennas -report_file $report_dir/route_antennas.txt
 
-# DETAILED ROUTE
-detailed_route -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
-  -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1] \
-  -output_drc $report_dir/route_drc.rpt -verbose 1
-check_antennas -report_file $report_dir/route_antennas.txt
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $::env(BUILD_DIR)/route.odb
+write_db $::env(BUILD_DIR)/route_global.odb
