@@ -230,8 +230,13 @@ signoff: finish views
 	test $$(cat build/signoff.status) -eq 0 -a $$(cat build/checks.status) -eq 0
 
 # PICTURES
-# The final layout and its clock nets, drawn offscreen.
-pictures: $(BUILD_DIR)/final.odb
+# The final layout, its clock nets and the global route's congestion, drawn offscreen.
+PICTURE_WIDTH = 800
+PICTURE_OPENROAD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_settings
+
+pictures: $(BUILD_DIR)/final.odb $(BUILD_DIR)/route_global.odb
 	@mkdir -p $(BUILD_DIR)/pictures
-	PICTURE_DB=$< PICTURE_DIR=$(BUILD_DIR)/pictures QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_settings \
-	  -log $(LOG_DIR)/pictures.log flow/pictures.tcl > $(LOG_DIR)/pictures.out
+	PICTURE_DB=$(BUILD_DIR)/final.odb PICTURE_KIND=layout PICTURE_DIR=$(BUILD_DIR)/pictures \
+	  $(PICTURE_OPENROAD) -log $(LOG_DIR)/pictures.log flow/pictures.tcl > $(LOG_DIR)/pictures.out
+	PICTURE_DB=$(BUILD_DIR)/route_global.odb PICTURE_KIND=congestion PICTURE_DIR=$(BUILD_DIR)/pictures \
+	  $(PICTURE_OPENROAD) -log $(LOG_DIR)/pictures_congestion.log flow/pictures.tcl > $(LOG_DIR)/pictures_congestion.out
