@@ -1,5 +1,7 @@
 include = "signoff/smem.limits.toml"
 design = "design.json"
+# The flat netlist has about 60,000 cells, so every tool gets twice its usual time.
+patience = 2
 
 [files]
 synth = "build/smem/synth.v"
