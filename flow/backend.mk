@@ -25,7 +25,7 @@ MAX_UTILIZATION_PCT = 80
 # ROUTING
 ROUTE_THREADS = $(THREADS)
 # Fill goes in after detailed routing, so it holds no decap, whose metal can break spacing to the wires.
-FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ECO
@@ -50,11 +50,11 @@ $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/placed.odb FORCE
 $(BUILD_DIR)/route_global.hash: $(BUILD_DIR)/cts.odb FORCE
 	$(call hash,$< flow/route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYER_ADJUSTMENT))
 $(BUILD_DIR)/route.hash: $(BUILD_DIR)/route_global.odb FORCE
-	$(call hash,$< flow/detail_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_THREADS) $(FILL_CELLS))
+	$(call hash,$< flow/detail_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_THREADS))
 $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.odb FORCE
-	$(call hash,$< flow/eco.tcl $(wildcard $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(ROUTE_THREADS) $(FILL_CELLS))
+	$(call hash,$< flow/eco.tcl $(wildcard $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(ROUTE_THREADS))
 $(BUILD_DIR)/finish.hash: $(FINISH_INPUT) FORCE
-	$(call hash,$< flow/finish.tcl,$(GDS_FILES) $(GDS_ALLOW_EMPTY))
+	$(call hash,$< flow/finish.tcl,$(FILL_CELLS) $(GDS_FILES) $(GDS_ALLOW_EMPTY))
 $(BUILD_DIR)/views.hash: $(BUILD_DIR)/final.odb FORCE
 	$(call hash,$< flow/views.tcl $(SDC_FUNC) constraints/common.tcl,$(VIEW_CORNERS) $(RCX_RULES))
 

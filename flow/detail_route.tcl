@@ -8,9 +8,4 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/route_antennas.txt
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
 write_db $::env(BUILD_DIR)/route.odb

@@ -95,8 +95,6 @@ global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/eco_antennas.txt
 
-# FILL
-filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 

@@ -4,7 +4,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set report_dir $::env(BUILD_DIR)/reports
 
-# CHECKS
+# FILL
+# Rows hold cells of all three thresholds, and the placer fills next to each with its own kind.
+filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
