@@ -48,7 +48,8 @@ foreach inst [$block getInsts] {
     set halo [$inst getHalo]
     set macro_area [expr {$macro_area + ([$master getWidth] + [$halo xMin] + [$halo xMax]) * \
       ([$master getHeight] + [$halo yMin] + [$halo yMax]) / double($dbu * $dbu)}]
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    # Fill is left out, so that the figure reads the same before and after it.
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
@@ -187,22 +188,13 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Routed wires above M7 are sign-off's routing check (top_layer), so only special wires are read here.
 foreach net [$block getNets] {
-  set supply [expr {[$net getSigType] in {POWER GROUND}}]
-  if {!$supply && [llength [$net getSWires]]} {
-    fail "signal net [$net getName] has special wires"
-  }
-  set wire [$net getWire]
-  if {!$supply && $wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
-        if {[incr high] <= 5} { fail "net [$net getName] is routed on [[$shape getTechLayer] getName]" }
-        break
-      }
-    }
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getSWires]]} {
+    if {[incr high] <= 5} { fail "signal net [$net getName] has special wires" }
   }
 }
-if {$high == 0} { pass "signal pins and wires on M1 to M7, supply pins on M8 and M9" }
+if {$high == 0} { pass "signal pins on M1 to M7, supply pins on M8 and M9, no signal net with special wires" }
 
 # SCAN CHAINS
 set synchronisers {}
@@ -232,10 +224,15 @@ proc clock_source {iterm} {
   return ""
 }
 
-# A buffer belongs to chain k when it drives the chain's port or its next scan pin.
-proc scan_buffer {iterm k} {
+# A buffer or delay cell belongs to chain k when it drives the chain's port or its next scan pin,
+# directly or through more of them, as hold repair leaves them.
+proc buffer_cell {master} {
+  return [regexp {^(BUF|HB)} [$master getName]]
+}
+
+proc scan_buffer {iterm k {depth 0}} {
   set net [[[$iterm getInst] findITerm Y] getNet]
-  if {$net eq "NULL"} { return 0 }
+  if {$net eq "NULL" || $depth > 20} { return 0 }
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq "scan_out\[$k\]"} { return 1 }
   }
@@ -243,6 +240,7 @@ proc scan_buffer {iterm k} {
     set pin [[$load getMTerm] getName]
     set master [[$load getInst] getMaster]
     if {($pin eq "SI" && [string match SDFH* [$master getName]]) || ($pin eq "D" && [string match DLL* [$master getName]])} { return 1 }
+    if {$pin eq "A" && [buffer_cell $master] && [scan_buffer $load $k [expr {$depth + 1}]]} { return 1 }
   }
   return 0
 }
@@ -274,7 +272,7 @@ for {set k 0} {$k < 16} {incr k} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDFH* [$master getName]] && $pin eq "SI"} { set next $iterm; break }
       if {[string match DLL* [$master getName]] && $pin eq "D"} { set next $iterm; break }
-      if {[string match BUF* [$master getName]] && $pin eq "A" && [scan_buffer $iterm $k]} { set next $iterm }
+      if {[buffer_cell $master] && $pin eq "A" && [scan_buffer $iterm $k]} { set next $iterm }
     }
     if {$next eq ""} break
     set inst [$next getInst]

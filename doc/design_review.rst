@@ -5,7 +5,7 @@ The plan was reviewed twice by reading, against the requirements, before the RTL
 finding below names the case that fails, its severity, the fix now in the specification (or why there
 is none), and the testbench run or flow run that covers it. The result column says what that run
 showed, and is "not run" until it has been run. Bench results are from the ten testbench runs, and flow results
-from run trial-1 and its rerun.
+from run trial-1, its rerun and run pass-1.
 
 First review
 ------------
@@ -99,7 +99,7 @@ Limits, errors and mode changes
      - serious
      - Every clock-gate enable is ORed with the domain's synchronised reset.
      - bench ``core_reset``; four-state simulation
-     - pass (bench); four-state not run
+     - pass (bench; four-state simulation in CI)
    * - E4
      - A weight of 0 starves a requester, and all weights 0 grant nothing.
      - serious
@@ -117,7 +117,8 @@ Limits, errors and mode changes
      - minor
      - A ``DLLx1`` at every change of clock domain in a chain, both directions.
      - ``shift`` hold at the fast corner; scan shift simulation
-     - not run
+     - scan shift passes on the final netlist (run pass-1); ``shift`` hold fails at 318 endpoints at
+       FF, scan hops between clock leaves and the ring slave's crossing data pins among them
    * - E7
      - A new beat passes an older queued lane on one word.
      - minor
@@ -149,14 +150,14 @@ Budgets
      - serious
      - The head beat's requests load into the slices a cycle earlier; arbitration reads slice
        registers only.
-     - placed timing at SS with OCV (trial run record)
-     - open: -61 ps after placement
+     - placed timing at SS with OCV (trial run record); sign-off slack
+     - open: -61 ps after placement; the store loop is among the setup misses of -110 ps in run pass-1
    * - B2
      - A whole sector a cycle needs about 2,570 wires at the middle against about 2,025 tracks.
      - serious
      - Half a sector a cycle per port, chosen so that at most eight words cross each way.
-     - trial global route (overflow and congestion map)
-     - pass: 0 overflow
+     - trial global route (overflow and congestion map); global route of run pass-1
+     - pass: 0 overflow, also in pass-1 with 15% reserve on M4 and 10% on M6
    * - B3
      - Centring the macro row leaves macro 0 half a channel.
      - minor
@@ -259,8 +260,8 @@ placed, after both reviews.
        select, mapped as four AO221 cells after the 16-slice OR.
      - serious
      - The load only opens the clock gate of a loaded copy of the request and sets a select flag.
-     - placed timing at SS with OCV
-     - open: -61 ps after placement
+     - placed timing at SS with OCV; sign-off slack
+     - open: -61 ps after placement, -110 ps on the entry gates at global route in run pass-1
    * - D4
      - A read due in the first cycle of a core reset still loads its row while ``rd_valid`` is low.
      - minor
@@ -285,4 +286,5 @@ placed, after both reviews.
        groups and the scan chains reordered by leaf after the tree. The plan's clocking section
        states the change.
      - clock tree stage; sign-off clocks check (port-register rule)
-     - 4,787 hold buffers and setup -11 ps after the tree (run pass-1)
+     - 4,787 hold buffers and setup -11 ps after the tree (run pass-1); the clocks check is in that
+       run's record

@@ -13,8 +13,10 @@ place-3        placement       -47.6      -1,204      -7.0       n/a       n/a  
 cts-1          CTS, trial GR   -63.8      -1,500      -44.4      108       n/a    260.5 x 104.2
 cts-2          CTS             -49.4      -335        -48.8      n/a       n/a    260.5 x 104.2
 route-1        global route    -49.4      -342        -48.8      3,048     n/a    260.5 x 104.2
+pass-1         sign-off        -109.8     -15,750     -22.5      0         63     260.1 x 104.2
 =============  ==============  =========  ==========  =========  ========  =====  ==============
 
 WNS, TNS and hold are read on the placed database for the trial runs, and after the tree's setup
-repair for cts-1 (hold after its stopped hold repair). Each run has its own record, except place-3, the CI flow's placement at commit 8d7898f (slice gates
+repair for cts-1 (hold after its stopped hold repair). For pass-1 they are sign-off's, with extracted
+parasitics, and DRC counts the markers in the windows that the deck ran on. Each run has its own record, except place-3, the CI flow's placement at commit 8d7898f (slice gates
 without a reset term), whose figures are the placement step's own closing lines.

@@ -6,51 +6,66 @@ crossbar and by an eight-lane store port, and read a 128-byte row a cycle by the
 weighted round-robin arbiter per bank pair merges non-overlapping writes of one row in a cycle, and a
 register-ring slave holds the weights and conflict counters. It is one flat ASAP7 block at 1.0 GHz.
 
-![Placed trial netlist](runs/trial-1.png)
+![Final layout of run pass-1](runs/pass-1.png)
 
-The design is **not signed off**. The RTL, testbench, models and flow through the clock tree are in
-place; routing, GDS and the whole `signoff` run are the open work (see Status).
+The design is **not signed off**. The RTL is frozen, and the first full pass (run pass-1) went from a
+clean checkout through every stage to GDS and the hand-off views, and through the whole `signoff`
+run. What fails stands in `signoff/pending` with its figure and cause, and the table below gives the
+targets against the measured figures.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with 5% OCV | 1,000 ps, uncertainty 30 ps setup, 10 ps hold | setup WNS -47.6 ps after placement (ideal clocks); -49 ps setup and -49 ps hold after the tree | place-3, cts-2 |
-| Read latency, every macro | at most 5 cycles | 3 cycles at all 16 macros | bench `reads` |
-| Copy acceptance to tag | at most 6 cycles | 5 cycles | bench `copy_cases` |
-| Copy write rate, both ports saturated | at least 128 B/cycle | 128 B/cycle | bench `copy_workload` |
-| Read rate | at least 128 B/cycle | 128 B/cycle | bench `reads` |
-| Conflict-free 32-thread store | at most 4 cycles | 4 cycles (pitch 33: 7, no goal) | bench `stores` |
-| Replay queue depth | 1 to 4, nearest 52,000 cells | 2 (53,558 cells at first synthesis) | trial-1 |
-| Cells | about 52,000 | 54,843 at synthesis, 62,191 placed, 82,877 after the tree (19,005 hold buffers) | trial-1 rerun, cts-2 |
-| Starting utilization | 47% of the area left by macros and halos | 47% (outline 260.5 x 104.2 um), 52.8% placed | trial-1 rerun |
-| Scan | 16 chains within 10% | 16 chains of 854 to 855 flops, 8 lockup latches, every chain shifts its pattern | scan shift on the placed database |
-| Pins | order of `flow/pin_order.txt`, south on M5 and M7 | floorplan check passes | trial-1 rerun |
-| SLVT share | at most 32% of cells | 0.5% after the tree | cts-2 |
-| Static IR drop | at most 3% per rail | not run | |
-| Global route | no overflow | 0 before the tree, 3,048 after it with 18,953 hold buffers | trial-1 rerun, route-1 |
+The run is pass-1 (`runs/pass-1.rst`), made from a clean checkout of commit 6d87550 with the fixes that
+it asked for, up to commit 77964d2. Bench figures are from the ten testbench runs on the frozen RTL.
+The macros have only a typical timing view, so any figure of a path through a macro, and the power
+and IR drop with 2.0 mW a macro, are estimates.
 
-Bench figures are from the ten testbench runs on the RTL at the commit that carries this README. The
-macros have only a typical timing view, so any figure of a path through a macro is an estimate.
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1,000 ps, uncertainty 30 ps setup, 10 ps hold | setup WNS -109.8 ps (492 endpoints), hold WNS -22.5 ps at FF (306 endpoints) in `func`; not met | pass-1, 77964d2 |
+| Ring clock and scan shift | 10 ns | `shift` hold -230 ps at SS on the ring-to-core data pins; not met | pass-1, 77964d2 |
+| Read latency, every macro | at most 5 cycles | 3 cycles at all 16 macros | bench `reads`, 77964d2 |
+| Copy acceptance to tag | at most 6 cycles | 5 cycles | bench `copy_cases`, 77964d2 |
+| Sustained copy write rate | at least 128 B/cycle | 128 B/cycle | bench `copy_workload`, 77964d2 |
+| Read rate | at least 128 B/cycle | 128 B/cycle | bench `reads`, 77964d2 |
+| Conflict-free 32-thread store | at most 4 cycles | 4 cycles (pitch 33: 7, no limit) | bench `stores`, 77964d2 |
+| SLVT share | at most 32% of cells | 0.60% (415 of 68,732 cells without taps, fill and macros) | pass-1, 77964d2 |
+| Static IR drop, 2.0 mW a macro | at most 3% a rail | 44.6% on VSS and 3.0% on VDD, at the row below the macros that the M5 straps miss; not met | pass-1, 77964d2 |
+| Utilization | 47% of the area left by macros and halos at the start | 47% at the floorplan, 57.5% after routing (fill left out) | pass-1, 77964d2 |
+| Cells | about 52,000 planned | 54,715 at synthesis, 68,732 after routing (4,787 hold buffers) | pass-1, 77964d2 |
+| Scan chains | 16, balanced within 10% | 16 chains of 854 to 855 flops, 8 lockup latches; every chain shifts its pattern in the final netlist | pass-1, 77964d2 |
+| Pin order | `flow/pin_order.txt`, south pins on M5 and M7 | 3,842 pins on their edges and layers in the written order (floorplan check on the final database) | pass-1, 77964d2 |
+| Outline | frozen at RTL freeze | die 260.064 x 104.220 um, core 257.904 x 102.060 um | pass-1, 6d87550 |
+
+## RTL freeze
+
+The RTL is frozen at commit 6d87550. The outline is what 47% of the area left by the macros and their
+2 um halos gives for its netlist, and `OUTLINE_UM` in `flow/config.mk` now holds it:
+
+| Area | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| Die | 260.064 | 104.220 | 27,103.9 |
+| Core | 257.904 | 102.060 | 26,321.7 |
+
+Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI.
 
 ## Status
 
-- The specification (`doc/plan.rst`, `doc/interface.rst`) and the review table
-  (`doc/design_review.rst`) are written; the Murphi models run with `make model`.
-- All ten testbench runs pass, with coverage and mutants as `signoff` judges them.
-- The flow runs through scan stitching, placement, the clock tree and its repair. The store grant
-  loop misses setup by 49 ps after the tree, because the tree clocks the loop's gates up to 300 ps
-  ahead of the slice flops, and hold repair needs 19,005 buffers for the same reason (`runs/cts-2.rst`).
-  With those buffers global routing overflows by 3,048 (`runs/route-1.rst`), so the tree is the next
-  work.
-- `signoff` checks passed so far: lock, design, bench, coverage, mutants (28 of 30, and 17 of 20 in control logic), and
-  on the placed database the early run (sdc, constrained, exceptions, taps), crossings and structure.
-- The project's own checks that run: the floorplan check, the four-state reset simulation, the SLVT
-  share and the scan shift simulation (all 16 chains of 854 or 855 flops carry a 256-bit pattern on the
-  placed database), each with a case that makes it fail.
-- Not yet run: detailed routing, GDS, the whole `signoff` run, power and IR drop. The open items stand
-  in `signoff/pending`.
-- The RTL is not frozen, so the outline (260.496 x 104.220 um) is not yet part of the limits.
+- `signoff` on the final database of pass-1 passes design, bench, coverage, mutants, gatesim, size,
+  equiv, rtl, structure, crossings, placement, macros, grid, routing (no router violation), antenna,
+  power, lvs, corners and parasitics. Lock was not compared in that run, since the clean checkout had
+  no locked files beside it; CI compares them.
+- Open in that run: slack (setup -109.8 ps in `func` at SS, hold -22.5 ps at FF, and `shift` hold on
+  the ring-to-core data pins), electrical (981 pins over the 320 ps slew limit, 3 delay cells over
+  their load), IR drop (VSS 44.6%, VDD 3.0%), drc (M6 wider than 640 nm at the grid's M5-to-M8 via
+  stacks), and the record. Each stands in `signoff/pending` with its cause. The timing audits of the
+  constraints (clocks, sdc, constrained, exceptions) and the goals are given in `runs/pass-1.rst`.
+- The project's own checks on the final database pass: the floorplan check (frozen outline,
+  utilization, macros, pin order, layers, chain balance), the SLVT share and the scan shift
+  simulation; the four-state reset simulation passes in CI. Each has a case that makes it fail.
+- Next: extend the M5 straps over the top row and narrow the grid's M6 pads, electrical repair after
+  hold repair and after global routing, a post-route ECO round for hold, and the store grant loop and
+  the return swizzle paths for setup, which may need the loop's last stage moved into the slices.
 
 ## Tools
 
@@ -69,8 +84,11 @@ It runs the turn-bound search and the four-state reset simulation with its faili
 through placement (`make place`), the floorplan check with its failing case, and
 `signoff run --early` on the placed database. It takes about 20 minutes on 12 threads.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make groute`, `make cts`, `make route`,
-`make finish`, `make views`, `make eco`, `make test` (bench only), `make fourstate`, `make vt-share`,
-`make scan-shift`,
-`make model` (outside CI), and `make signoff`, which builds every stage to GDS and runs the whole
-`signoff` command and the project's own checks. Build products go to `build/`.
+Other targets: `make synth`, `make floorplan`, `make place`, `make groute`, `make cts`, `make route`
+(global and detailed), `make finish` (fill, final database, netlist, parasitics and GDS), `make views`
+(LEF, Liberty at three corners, netlist, SPEF, SDC), `make eco` (a repair round on the routed
+database, not yet run), `make pictures`, `make test` (bench only), `make fourstate`, `make vt-share`,
+`make scan-shift`, `make model` (outside CI), and `make signoff`, which builds every stage to GDS and
+the views, runs the whole `signoff` command with `--record`, and then the project's own checks on the
+final database. It took about four hours on up to 14 threads in run pass-1, most of it in detailed
+routing. Build products go to `build/`.
