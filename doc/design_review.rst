@@ -286,5 +286,5 @@ placed, after both reviews.
        groups and the scan chains reordered by leaf after the tree. The plan's clocking section
        states the change.
      - clock tree stage; sign-off clocks check (port-register rule)
-     - 4,787 hold buffers and setup -11 ps after the tree (run pass-1); the clocks check is in that
-       run's record
+     - pass: 4,787 hold buffers and setup -11 ps after the tree, and sign-off's clocks check passes
+       on the final database (run pass-1)

@@ -100,7 +100,9 @@ Sign-off
 
    PASS  size, structure, coverage, design, bench, crossings, mutants
    FAIL  antenna, placement, grid, macros, equiv, parasitics, corners, rtl, lvs, gatesim, power,
-         routing: each passed every item but its pending row, which the run before it needed
+         routing, clocks, record: each passed every item but its pending row, which the run
+         before it needed
+   PASS  sdc, constrained, exceptions, goals
    OPEN  electrical   1 of 13 items passed
    OPEN  slack        35 of 42 items passed
    OPEN  drc          3 of 4 items passed
@@ -109,6 +111,8 @@ Sign-off
 
    fail setup/func/SS: -0.10977 ns, u_return0.swizzle_q[1]$_DFF_P_/QN to
         g_slice[15].u_slice.g_port[0].hold_data_q[10]$_DFF_P_/D; 492 of 29877 endpoints miss, by 15.75 ns in all
+   fail hold/func/SS: -0.007671 ns, g_slice[7].u_slice.g_port[1].hold_data_q[19]$_DFF_P_/QN to
+        u_store.active_data[108]$_DFF_P_/SI; 4 of 29773 endpoints miss
    fail hold/func/FF: -0.022476 ns, g_slice[4].u_slice.write_data_q[43]$_DFF_P_/QN to
         u_store.active_data[84]$_DFF_P_/SI; 306 of 29773 endpoints miss, by 1.37 ns in all
    fail hold/shift/SS: -0.23018 ns, u_ring.weights_hold[5]$_DFF_P_/QN to
@@ -121,7 +125,8 @@ Sign-off
    fail rule/M6.W.2: 63 of 'Max. vertical width of M6 : 640nm' at (190.08, 3.08), (190.27, 6.28),
         (103.68, 3.08) and 60 more
 
-Causes, as read from the reports and the layout:
+Setup is met at the typical and fast corners and in ``shift``. Causes, as read from the reports and
+the layout:
 
 - Setup. The worst paths are the return ports' swizzle registers to the far slices' hold registers,
   which cross the block, and the store grant loop, whose replay-queue entry gates are clocked about
@@ -141,8 +146,15 @@ Causes, as read from the reports and the layout:
   M5 to M8 give M6 pads as tall as the 1.6 um straps, which M6.W.2 forbids. The deck ran on 60 of the
   die's 297 windows.
 
-The constraint audits (clocks, sdc, constrained, exceptions), the goals and the record were still
-running when this record was written; their results are not part of it.
+The constraint audits then passed (clocks, sdc, constrained, exceptions, after 46 minutes), as did
+the goals, and the run wrote ``runs/signoff.csv``. Its verdict was FAIL only because
+``signoff/pending`` still held rows of the earlier runs for checks that now pass; those rows are
+removed. Main figures::
+
+   power_mw=162.85 setup_slack_ns=-0.10977 hold_slack_ns=-0.23018 timed_endpoints=62020
+   synth_cells=54717 cell_area_um2=10814 wire_length_um=9.5332e+05 exceptions=8
+
+Power is on the copy workload's activity with 2.0 mW a macro, an estimate.
 
 Own checks
 ----------
@@ -166,4 +178,5 @@ Not run
 -------
 
 - The ECO stage (``make eco``), which would repair hold and electrical misses on the routed database.
-- A second whole ``signoff`` run with the pending rows of this one.
+- A second whole ``signoff`` run with the pending rows of this one, which would give an open verdict
+  rather than a failing one.

@@ -1,0 +1,20 @@
+name,figure,value
+smem,bench_copy_latency_cycles,5
+smem,bench_copy_write_bytes_per_cycle,128
+smem,bench_read_bytes_per_cycle,128
+smem,bench_read_latency_max_cycles,3
+smem,bench_store_pitch33_cycles,7
+smem,bench_store_warp_cycles,4
+smem,cell_area_um2,10813.5
+smem,core_area_um2,26321.7
+smem,die_area_um2,27103.9
+smem,excepted_endpoints,256
+smem,exceptions,8
+smem,hold_slack_ns,-0.23018
+smem,max_delays_ns,1
+smem,period_ns,1
+smem,power_mw,162.85
+smem,setup_slack_ns,-0.109766
+smem,synth_cells,54717
+smem,timed_endpoints,62020
+smem,wire_length_um,953316

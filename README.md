@@ -35,6 +35,7 @@ and IR drop with 2.0 mW a macro, are estimates.
 | Cells | about 52,000 planned | 54,715 at synthesis, 68,732 after routing (4,787 hold buffers) | pass-1, 77964d2 |
 | Scan chains | 16, balanced within 10% | 16 chains of 854 to 855 flops, 8 lockup latches; every chain shifts its pattern in the final netlist | pass-1, 77964d2 |
 | Pin order | `flow/pin_order.txt`, south pins on M5 and M7 | 3,842 pins on their edges and layers in the written order (floorplan check on the final database) | pass-1, 77964d2 |
+| Power, copy workload | none | 162.85 mW (estimate, with 2.0 mW a macro) | pass-1, 77964d2 |
 | Outline | frozen at RTL freeze | die 260.064 x 104.220 um, core 257.904 x 102.060 um | pass-1, 6d87550 |
 
 ## RTL freeze
@@ -53,13 +54,14 @@ Later RTL changes need a reason from a report, a review or a failing test. Cover
 
 - `signoff` on the final database of pass-1 passes design, bench, coverage, mutants, gatesim, size,
   equiv, rtl, structure, crossings, placement, macros, grid, routing (no router violation), antenna,
-  power, lvs, corners and parasitics. Lock was not compared in that run, since the clean checkout had
-  no locked files beside it; CI compares them.
+  power, lvs, corners, parasitics, clocks, sdc, constrained, exceptions and goals, and wrote
+  `runs/signoff.csv`. Lock was not compared in that run, since the clean checkout had no locked files
+  beside it; CI compares them. The run's verdict was FAIL only because `signoff/pending` still held
+  rows of the earlier runs for checks that now pass; those rows are gone.
 - Open in that run: slack (setup -109.8 ps in `func` at SS, hold -22.5 ps at FF, and `shift` hold on
   the ring-to-core data pins), electrical (981 pins over the 320 ps slew limit, 3 delay cells over
   their load), IR drop (VSS 44.6%, VDD 3.0%), drc (M6 wider than 640 nm at the grid's M5-to-M8 via
-  stacks), and the record. Each stands in `signoff/pending` with its cause. The timing audits of the
-  constraints (clocks, sdc, constrained, exceptions) and the goals are given in `runs/pass-1.rst`.
+  stacks). Each stands in `signoff/pending` with its figure and cause.
 - The project's own checks on the final database pass: the floorplan check (frozen outline,
   utilization, macros, pin order, layers, chain balance), the SLVT share and the scan shift
   simulation; the four-state reset simulation passes in CI. Each has a case that makes it fail.
