@@ -59,10 +59,12 @@ output_ns = [0.0, 0.400]
 name = "ring_in*"
 modes = ["func"]
 input_pct = [0, 50]
+output_pct = [0, 50]
 
 [[timing.port]]
 name = "ring_out*"
 modes = ["func"]
+input_pct = [0, 50]
 output_pct = [0, 50]
 
 # THROUGHPUT AND LATENCY
@@ -85,3 +87,9 @@ max = 6
 [[goal]]
 figure = "bench_store_warp_cycles"
 max = 4
+
+# OUTLINE AT RTL FREEZE
+# 47% of the area left by the macros and their halos, 5:2: die 260.064 x 104.220 um.
+[[goal]]
+figure = "die_area_um2"
+max = 27104
