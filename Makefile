@@ -33,7 +33,7 @@ $(BUILD_DIR)/floorplan.hash: $(BUILD_DIR)/synth.v FORCE
 $(BUILD_DIR)/scan_replace.hash: $(BUILD_DIR)/floorplan.odb FORCE
 	$(call hash,$< flow/scan.tcl,$(SCAN_FLOP))
 $(BUILD_DIR)/pdn.hash: $(BUILD_DIR)/scan_replace.odb FORCE
-	$(call hash,$< flow/pdn.tcl,$(PDN_RAIL_PITCH_UM) $(PDN_M5_WIDTH_UM) $(PDN_M5_PITCH_UM) $(PDN_MACRO_M5_PITCH_UM) $(PDN_M8_WIDTH_UM) $(PDN_M8_PITCH_UM) $(PDN_M9_WIDTH_UM) $(PDN_M9_PITCH_UM))
+	$(call hash,$< flow/pdn.tcl,$(PDN_RAIL_PITCH_UM) $(PDN_M5_WIDTH_UM) $(PDN_M5_PITCH_UM) $(PDN_MACRO_M5_PITCH_UM) $(PDN_M8_WIDTH_UM) $(PDN_M8_PITCH_UM) $(PDN_M9_WIDTH_UM) $(PDN_M9_PITCH_UM) $(PDN_MACRO_SOUTH_HALO_UM))
 $(BUILD_DIR)/pins.hash: $(BUILD_DIR)/pdn.odb FORCE
 	$(call hash,$< flow/pins.tcl $(PIN_ORDER),$(PIN_KEEPOUT_UM))
 $(BUILD_DIR)/place.hash: $(BUILD_DIR)/pins.odb FORCE

@@ -10,8 +10,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # CLOCK DOMAIN CROSSINGS
 # Weights and counter snapshots cross by request and acknowledge. The data are held stable until the
-# synchronised request has been seen, so their delay is bounded to one core period and hold is not checked.
+# synchronised request has been seen, so their delay is bounded to one core period. Hold stays timed,
+# because in shift both clocks run from one source and the same paths must meet it there.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

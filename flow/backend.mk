@@ -5,9 +5,8 @@ route: $(BUILD_DIR)/route.odb
 finish: $(BUILD_DIR)/final.gds
 views: $(BUILD_DIR)/views/$(DESIGN).lef
 
-# An ECO round starts from the routed database, and the final database is then written from its result.
-eco:
-	$(MAKE) finish ECO=1
+# The ECO round repairs the routed database on its own extraction, and the finish stage fills it.
+eco: $(BUILD_DIR)/eco.odb
 
 # CLOCK TREE
 CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
@@ -16,7 +15,12 @@ CTS_GATE_FANOUT = 96
 CTS_REGISTER_GROUP = 48
 CTS_REGISTER_SPAN_UM = 40
 SETUP_MARGIN_PS = 0
-HOLD_MARGIN_PS = 5
+# Hold repair after the tree keeps a margin that routing and extraction don't take (run pass-1 lost
+# 28 ps of a 5 ps margin at the fast corner). The later repairs work on routed parasitics.
+HOLD_MARGIN_PS = 20
+ROUTE_HOLD_MARGIN_PS = 10
+ECO_HOLD_MARGIN_PS = 5
+RING_CLOCK_MATCH_PS = 10
 INPUT_DELAY_CELL = HB4xp67_ASAP7_75t_L
 HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 HOLD_BUFFER_PCT = 40
@@ -28,15 +32,8 @@ ROUTE_THREADS = $(THREADS)
 FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
-# ECO
-# Parasitics of the last sign-off run, when it has written them.
-SIGNOFF_OUT = build/signoff/$(DESIGN)
-ECO_SPEF_SLOW = $(SIGNOFF_OUT)/parasitics/SS.spef
-ECO_SPEF_FAST = $(SIGNOFF_OUT)/parasitics/FF.spef
-
 # FINISH AND VIEWS
-ECO = 0
-FINISH_INPUT = $(BUILD_DIR)/$(if $(filter 1,$(ECO)),eco,route).odb
+FINISH_INPUT = $(BUILD_DIR)/eco.odb
 KLAYOUT_TEMPLATE = $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # The macro is a black box with no layout, so its cell stays empty in the GDS.
@@ -46,13 +43,13 @@ VIEW_CORNERS = slow typical fast
 
 # HASHES
 $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/placed.odb FORCE
-	$(call hash,$< flow/cts.tcl flow/scan_reorder.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_GATE_FANOUT) $(CTS_REGISTER_GROUP) $(CTS_REGISTER_SPAN_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(INPUT_DELAY_CELL) $(HOLD_CELLS) $(HOLD_BUFFER_PCT) $(MAX_UTILIZATION_PCT) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT) $(PLACE_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+	$(call hash,$< flow/cts.tcl flow/scan_reorder.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_GATE_FANOUT) $(CTS_REGISTER_GROUP) $(CTS_REGISTER_SPAN_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(RING_CLOCK_MATCH_PS) $(INPUT_DELAY_CELL) $(HOLD_CELLS) $(HOLD_BUFFER_PCT) $(MAX_UTILIZATION_PCT) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT) $(PLACE_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 $(BUILD_DIR)/route_global.hash: $(BUILD_DIR)/cts.odb FORCE
-	$(call hash,$< flow/route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYER_ADJUSTMENT))
+	$(call hash,$< flow/route.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYER_ADJUSTMENT) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT) $(SETUP_MARGIN_PS) $(ROUTE_HOLD_MARGIN_PS) $(MAX_UTILIZATION_PCT) $(HOLD_BUFFER_PCT) $(PLACE_DONT_USE) $(HOLD_CELLS))
 $(BUILD_DIR)/route.hash: $(BUILD_DIR)/route_global.odb FORCE
 	$(call hash,$< flow/detail_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_THREADS))
 $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.odb FORCE
-	$(call hash,$< flow/eco.tcl $(wildcard $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(ROUTE_THREADS))
+	$(call hash,$< flow/eco.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT) $(MAX_UTILIZATION_PCT) $(HOLD_BUFFER_PCT) $(PLACE_DONT_USE) $(HOLD_CELLS) $(RCX_RULES) $(ROUTE_THREADS))
 $(BUILD_DIR)/finish.hash: $(FINISH_INPUT) FORCE
 	$(call hash,$< flow/finish.tcl,$(FILL_CELLS) $(GDS_FILES) $(GDS_ALLOW_EMPTY))
 $(BUILD_DIR)/views.hash: $(BUILD_DIR)/final.odb FORCE

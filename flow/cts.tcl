@@ -55,7 +55,8 @@ proc ungated_leaf {register} {
 
 # Moves the given clock pins from their net to a new buffer at their centre. The net takes the name,
 # and the buffer the name with _buffer, because a netlist can't give both one name.
-proc buffer_sinks {pins name} {
+proc buffer_sinks {pins name {master ""}} {
+  if {$master eq ""} { set master $::env(CTS_ROOT_BUFFER) }
   set block [ord::get_db_block]
   set source [[lindex $pins 0] getNet]
   set x 0
@@ -65,7 +66,7 @@ proc buffer_sinks {pins name} {
     incr x [expr {([$box xMin] + [$box xMax]) / 2}]
     incr y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] ${name}_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
@@ -113,6 +114,15 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   lappend macros $inst
   foreach pin {rclk wclk} { [$inst findITerm $pin] disconnect }
+}
+
+# CLOCK GATE THRESHOLD
+# The gates take the LVT threshold of the registers. The grant loop ends at gate enables, and the RVT
+# gate's setup (67 ps at the slow corner in run pass-1) sat on its worst path.
+foreach gate [$block getInsts] {
+  set name [[$gate getMaster] getName]
+  if {![regsub {^(ICG.*_ASAP7_75t_)R$} $name {\1L} lvt]} continue
+  $gate swapMaster [[ord::get_db] findMaster $lvt]
 }
 
 # CLOCK GATE CLONES
@@ -208,6 +218,26 @@ foreach macro $macros {
   incr index
   puts "[$macro getName] clocked from [$leaf getName]"
 }
+
+# RING CLOCK INSERTION
+# In shift both clocks run from one source, and the crossing registers are timed between them. The
+# ring tree is short (about 110 ps against 230 ps at the fast corner in run pass-1), which missed hold
+# by 157 ps there, so the ring clock gets delay at its root until its mean arrival meets the core's.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set core_arrival [mean_clock_arrival clk slow]
+set index 0
+while {[set ring_arrival [mean_clock_arrival ring_clk slow]] < $core_arrival - $::env(RING_CLOCK_MATCH_PS)} {
+  set root [[$block findBTerm ring_clk] getNet]
+  set pins {}
+  foreach pin [$root getITerms] { lappend pins $pin }
+  buffer_sinks $pins ring_clk_delay_$index $::env(CTS_BUFFERS)
+  estimate_parasitics -placement
+  incr index
+  if {$index >= 40} { error "ring clock insertion still short of [format %.0f $core_arrival] ps after 40 cells" }
+}
+puts [format "ring_clk: %d delay cells at the root, mean arrival %.0f ps against %.0f ps of clk (slow corner)" \
+  $index $ring_arrival $core_arrival]
 
 # LEGALISATION
 estimate_parasitics -placement

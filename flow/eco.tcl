@@ -17,20 +17,17 @@ unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # PARASITICS
-# The sign-off run's parasitics are read where they exist, or else the routed layout is extracted.
-if {[file exists $::env(ECO_SPEF_SLOW)] && [file exists $::env(ECO_SPEF_FAST)]} {
-  read_spef -corner slow $::env(ECO_SPEF_SLOW)
-  read_spef -corner fast $::env(ECO_SPEF_FAST)
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(BUILD_DIR)/eco_before.spef
-  foreach corner {slow fast} { read_spef -corner $corner $::env(BUILD_DIR)/eco_before.spef }
-}
+# The routed layout is extracted and read at both corners. In run pass-1 this extraction gave the
+# same worst setup slack as sign-off's.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD_DIR)/eco_before.spef
+foreach corner {slow fast} { read_spef -corner $corner $::env(BUILD_DIR)/eco_before.spef }
 report_worst_slack -max
 report_tns
 report_worst_slack -min
 report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_before.txt
 
 # Instances and connections before the edits, to find the nets that change.
 proc layout_state {block} {
@@ -48,10 +45,10 @@ proc layout_state {block} {
 set before [layout_state $block]
 
 # REPAIR
-remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(HOLD_MARGIN_PS) \
-  -max_utilization $::env(MAX_UTILIZATION_PCT) -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
+  -max_utilization $::env(MAX_UTILIZATION_PCT) -max_buffer_percent $::env(HOLD_BUFFER_PCT) -verbose
 
 # Cells that the repair left alone are locked while the new and resized ones are legalised, so that
 # their wires stay valid.
@@ -97,5 +94,22 @@ check_antennas -report_file $report_dir/eco_antennas.txt
 
 global_connect
 check_placement -verbose
+
+# REPORTS
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD_DIR)/eco_after.spef
+foreach corner {slow fast} { read_spef -corner $corner $::env(BUILD_DIR)/eco_after.spef }
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -digits 1 -fields {slew cap fanout} -group_path_count 5 \
+    > $report_dir/eco_setup_$corner.txt
+  report_checks -path_delay min -corner $corner -digits 1 -fields {slew cap fanout} -group_path_count 5 \
+    > $report_dir/eco_hold_$corner.txt
+}
 
 write_db $::env(BUILD_DIR)/eco.odb

@@ -14,8 +14,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail -offset 0 -followp
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH_UM) -spacing 0.072 \
   -pitch $::env(PDN_M5_PITCH_UM) -offset [expr {$::env(PDN_M5_PITCH_UM) / 2}]
-add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH_UM) -spacing 1.6 \
-  -pitch $::env(PDN_M8_PITCH_UM) -offset 2.0
+# The M8 straps are narrow and dense. The stacked vias from M5 give M6 pads as tall as an M8 strap,
+# and M6 may be at most 0.64 um tall, while the M5 straps' drop grows with the square of the distance
+# between M8 straps.
+set m8_pitch $::env(PDN_M8_PITCH_UM)
+set m8_width $::env(PDN_M8_WIDTH_UM)
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+  -pitch $m8_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH_UM) -spacing 1.6 \
   -pitch $::env(PDN_M9_PITCH_UM) -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -25,9 +30,11 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
-# M5 straps cross the macros' M4 supply stripes and reach the M8 mesh above.
+# M5 straps cross the macros' M4 supply stripes and reach the M8 mesh above. The core straps stop at
+# the macros' halo, which is narrow on the south side, so that they reach the top row below the macros.
+set halo $::env(MACRO_HALO_UM)
 define_pdn_grid -name macro -voltage_domains CORE -macro -cells $::env(MACRO_NAME) \
-  -halo [lrepeat 4 $::env(MACRO_HALO_UM)]
+  -halo [list $halo $::env(PDN_MACRO_SOUTH_HALO_UM) $halo $halo]
 add_pdn_stripe -grid macro -layer M5 -width $::env(PDN_M5_WIDTH_UM) -spacing 0.072 \
   -pitch $::env(PDN_MACRO_M5_PITCH_UM) -offset 0.6
 add_pdn_connect -grid macro -layers {M4 M5}

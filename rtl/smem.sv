@@ -59,8 +59,8 @@ module smem #(
   logic [1023:0]  sector_data [2];
   logic [31:0]    sector_mask [2];
   logic [6:0]     sector_row [2];
-  logic [1:0]     sector_swizzle [2];
-  logic [1:0]     sector_phase;
+  logic [23:0]    sector_key [2];
+  logic [7:0]     sector_phase [2];
   logic [1:0]     stage_even_load;
   logic [1:0]     stage_odd_load;
   logic [1:0]     hold_load;
@@ -117,7 +117,7 @@ module smem #(
     .sector_data     (sector_data[0]),
     .sector_mask     (sector_mask[0]),
     .sector_row      (sector_row[0]),
-    .sector_swizzle  (sector_swizzle[0]),
+    .sector_key      (sector_key[0]),
     .sector_phase    (sector_phase[0]),
     .stage_even_load (stage_even_load[0]),
     .stage_odd_load  (stage_odd_load[0]),
@@ -142,7 +142,7 @@ module smem #(
     .sector_data     (sector_data[1]),
     .sector_mask     (sector_mask[1]),
     .sector_row      (sector_row[1]),
-    .sector_swizzle  (sector_swizzle[1]),
+    .sector_key      (sector_key[1]),
     .sector_phase    (sector_phase[1]),
     .stage_even_load (stage_even_load[1]),
     .stage_odd_load  (stage_odd_load[1]),
@@ -155,8 +155,7 @@ module smem #(
     smem_swizzle u_swizzle (
       .data      (sector_data[r]),
       .mask      (sector_mask[r]),
-      .row       (sector_row[r][2:0]),
-      .swizzle   (sector_swizzle[r]),
+      .key       (sector_key[r]),
       .phase     (sector_phase[r]),
       .pair_data (pair_data[r]),
       .pair_mask (pair_mask[r])

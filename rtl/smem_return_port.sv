@@ -15,8 +15,8 @@ module smem_return_port (
   output [1023:0] sector_data,
   output [31:0]   sector_mask,
   output [6:0]    sector_row,
-  output [1:0]    sector_swizzle,
-  output          sector_phase,
+  output [23:0]   sector_key,      // pattern key, one copy for each swizzle pair
+  output [7:0]    sector_phase,    // one copy for each swizzle pair
   output          stage_even_load,
   output          stage_odd_load,
   output          hold_load,
@@ -31,7 +31,9 @@ module smem_return_port (
   logic [1023:0]  data_q;
   logic [31:0]    mask_q;
   logic [6:0]     row_q;
-  logic [1:0]     swizzle_q;
+  logic [2:0]     key;
+  logic [2:0]     key_q [8];
+  logic [7:0]     pair_phase_q;
   logic [7:0]     tag_q;
   logic           phase0_go;
   logic           phase1_go;
@@ -67,19 +69,28 @@ module smem_return_port (
     .gated_clk   (input_clk)
   );
 
+  // The key is decoded at the pins, and each swizzle pair gets a copy of its own. One register
+  // for all pairs drove 528 mux selects across the block.
+  assign key = row[2:0] & {&swizzle, swizzle[1], |swizzle};
+
   always_ff @(posedge input_clk) begin
     data_q <= data;
     mask_q <= mask;
     row_q <= row;
-    swizzle_q <= swizzle;
     tag_q <= tag;
+    for (int i = 0; i < 8; i++) begin
+      key_q[i] <= key;
+    end
   end
 
   assign sector_data = data_q;
   assign sector_mask = mask_q;
   assign sector_row = row_q;
-  assign sector_swizzle = swizzle_q;
-  assign sector_phase = phase_q;
+  assign sector_phase = pair_phase_q;
+
+  for (genvar i = 0; i < 8; i++) begin : g_key
+    assign sector_key[3*i +: 3] = key_q[i];
+  end
 
   // PHASES
   assign phase0_go = sector_valid & !phase_q & !stage_full;
@@ -106,12 +117,14 @@ module smem_return_port (
       stage_full <= 1'b0;
       hold_valid <= 1'b0;
       ready_q <= 1'b0;
+      pair_phase_q <= '0;
     end else begin
       sector_valid <= sector_valid_next;
       phase_q <= phase_next;
       stage_full <= stage_full_next;
       hold_valid <= hold_valid_next;
       ready_q <= !sector_valid_next | phase_next & !stage_full_next;
+      pair_phase_q <= {8{phase_next}};
     end
   end
 
