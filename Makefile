@@ -230,8 +230,9 @@ signoff: finish views
 	test $$(cat build/signoff.status) -eq 0 -a $$(cat build/checks.status) -eq 0
 
 # PICTURES
-# The final layout, its clock nets and the global route's congestion, drawn offscreen.
-PICTURE_WIDTH = 800
+# The final placement coloured by unit, its clock nets and the global route's congestion, drawn
+# offscreen.
+PICTURE_WIDTH = 1200
 PICTURE_OPENROAD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_settings
 
 pictures: $(BUILD_DIR)/final.odb $(BUILD_DIR)/route_global.odb
