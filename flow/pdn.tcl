@@ -21,8 +21,11 @@ set m8_pitch $::env(PDN_M8_PITCH_UM)
 set m8_width $::env(PDN_M8_WIDTH_UM)
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -pitch $m8_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH_UM) -spacing 1.6 \
-  -pitch $::env(PDN_M9_PITCH_UM) -offset 2.0
+# The M9 straps, which are the supply pins, are spread evenly and reach both ends of the macro row.
+set m9_pitch $::env(PDN_M9_PITCH_UM)
+set m9_width $::env(PDN_M9_WIDTH_UM)
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Stacked vias from M5 to M8 pass V6, whose cuts need a wider pitch than pdngen's default.
