@@ -8,7 +8,7 @@ LOG_DIR = $(BUILD_DIR)/logs
 
 .EXPORT_ALL_VARIABLES:
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place groute check-floorplan check-floorplan-fails clean pictures FORCE
+.PHONY: synth floorplan place groute check-floorplan check-floorplan-fails clean pictures drop-maps FORCE
 .PHONY: ci test model signoff-function signoff-early signoff
 .PHONY: fourstate fourstate-fails vt-share vt-share-fails scan-shift scan-shift-fails
 
@@ -241,3 +241,13 @@ pictures: $(BUILD_DIR)/final.odb $(BUILD_DIR)/route_global.odb
 	  $(PICTURE_OPENROAD) -log $(LOG_DIR)/pictures.log flow/pictures.tcl > $(LOG_DIR)/pictures.out
 	PICTURE_DB=$(BUILD_DIR)/route_global.odb PICTURE_KIND=congestion PICTURE_DIR=$(BUILD_DIR)/pictures \
 	  $(PICTURE_OPENROAD) -log $(LOG_DIR)/pictures_congestion.log flow/pictures.tcl > $(LOG_DIR)/pictures_congestion.out
+
+# IR drop maps from the last sign-off run's voltage files, red at the 3% limit.
+SIGNOFF_IR = build/signoff/$(DESIGN)/ir
+
+drop-maps:
+	@mkdir -p $(BUILD_DIR)/pictures
+	python3 flow/drop_map.py $(SIGNOFF_IR)/VDD.voltage.csv $(BUILD_DIR)/pictures/drop_VDD.png --supply 0.7 \
+	  --width-um $(word 1,$(OUTLINE_UM)) --height-um $(word 2,$(OUTLINE_UM))
+	python3 flow/drop_map.py $(SIGNOFF_IR)/VSS.voltage.csv $(BUILD_DIR)/pictures/drop_VSS.png --supply 0 \
+	  --width-um $(word 1,$(OUTLINE_UM)) --height-um $(word 2,$(OUTLINE_UM))
