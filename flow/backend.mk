@@ -15,9 +15,11 @@ CTS_GATE_FANOUT = 96
 CTS_REGISTER_GROUP = 48
 CTS_REGISTER_SPAN_UM = 40
 SETUP_MARGIN_PS = 0
-# Hold repair after the tree keeps a margin that routing and extraction don't take (run pass-1 lost
-# 28 ps of a 5 ps margin at the fast corner). The later repairs work on routed parasitics.
-HOLD_MARGIN_PS = 20
+# Run pass-1 lost 28 ps of a 5 ps hold margin at the fast corner between placement parasitics and
+# extraction, on scan hops between clock leaves. A margin of 20 ps after the tree took 20,416 hold
+# buffers, one on nearly every scan hop, so the tree stage keeps 5 ps and global routing repairs
+# again on its own parasitics with 10 ps.
+HOLD_MARGIN_PS = 5
 ROUTE_HOLD_MARGIN_PS = 10
 ECO_HOLD_MARGIN_PS = 5
 RING_CLOCK_MATCH_PS = 10
