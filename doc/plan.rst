@@ -33,6 +33,10 @@ Unit                       Copies Job
   w[1] = h through a 2:1 phase mux and three butterfly stages (stage s swaps 64-bit pairs i and
   i XOR 2^s when k[s] is set) into the staging registers of the slices with m[0] = h. The hold register
   of each slice takes the sector from staging, and the arbiter moves it into the write register.
+* The key k (the row bits under the swizzle pattern) is decoded at the pins and registered with the
+  sector, once for each of the eight pairs, as is the phase. Pair i's muxes in every stage read copy i,
+  so each register drives 66 mux selects near its pair. A single swizzle register drove 528 selects
+  across the block and missed setup by 110 ps in run pass-1.
 * A store beat waits in the replay queue. The head is decoded (duplicate lanes removed, slice, half and
   row of each lane) into the store request registers of the slices, and its 256 data bits go into the
   active beat register, which is broadcast to every slice's write mux.
@@ -373,10 +377,16 @@ Clocking
   um) in place of the platform's 51.4 ohm a um. We planned for about 300 ps of insertion delay on
   ``clk``. The tree gives about 350 ps at the slow corner and 200 ps at the fast one before routing.
 * ``ring_clk`` enters beside ``clk`` and has a small tree of two levels for the ring-domain flops of
-  the ring slave.
+  the ring slave. Its root then gets ``BUFx12`` stages until its mean arrival at the slow corner is
+  within 10 ps of ``clk``'s (seven in the trial of run pass-2). In ``shift`` both clocks come from one
+  source, so the crossing registers are timed between the two trees, and in pass-1 the short ring tree
+  (about 110 ps against 230 ps at the fast corner) missed hold there by 157 ps. The ring ports' budgets
+  count from the ring clock's own mean arrival, so the added insertion costs them nothing.
 * Every register group with a load enable sits behind a ``smem_clock_gate`` (``ICGx1``, enable ORed
   with the domain's synchronised reset, SE on ``scan_en``). A port's input register has one gate
   in the RTL, and a slice has one for each register group, about 170 gates in all before cloning.
+  The tree stage gives the gates the LVT threshold of the registers, because the grant loop ends at
+  gate enables and the RVT gate's setup (67 ps at the slow corner) sat on its worst path.
 * In ``shift`` both clocks run at 100 MHz and are timed together. ``scan_en`` is held at 1 there and at
   0 in ``func`` by case analysis.
 * A ``DLLx1`` lockup latch sits at every change of clock domain in a chain, in both directions.
@@ -384,19 +394,25 @@ Clocking
 Power
 -----
 
-* Rails on M1 and M2 in every row.
-* Vertical M5 straps in VDD and VSS pairs. Two pairs cross each macro's M4 supply stripes (VDD and VSS
-  every 0.384 um), joined by V4 vias, and run on south over the slice and crossbar bands. Through the
-  port band only one pair a macro slot continues, in a 1 um gap that the pin order leaves at the slot
-  boundary, so the straps stay clear of the pins' escape.
-* A mesh of 1.6 um straps on M8 (horizontal, about 10 um apart) and M9 (vertical, about 30 um apart).
-  The M9 straps are the block's supply pins. M4 and M6 carry no power.
-* Static IR drop is at most 3% a rail, 21 mV at the typical corner's 0.7 V. We split it as 5 mV in M9,
-  M8 and their vias, 8 mV in the via stacks and M5 straps, and 8 mV in the rails.
-* Each macro is taken as 2.0 mW, 2.9 mA, an estimate because the macros have no power model. A VDD
-  strap over a macro (0.24 um wide, 1.93 ohm a um) carries about 1.4 mA, fed from M8 every 10 um,
-  and drops about 1 mV (0.43 mA x 19.3 ohm / 8 for each segment). The logic's share is known only
-  from the workload's power run on the final netlist.
+* Rails on M1 and M2 in every row, 0.018 um wide.
+* Vertical M5 straps in VDD and VSS pairs, 0.12 um wide every 10.8 um over the logic and every 2.16 um
+  over the macros, where they cross the macros' M4 supply stripes. The pins keep 0.1 um clear of the
+  M5 straps, so every pin escapes straight into the core.
+* The core straps stop 0.3 um below the macros rather than at their 2 um placement halo, so that the
+  top row under the macros reaches a strap. In run pass-1 they stopped short of it, and that row's VSS
+  rail was fed only from its ends (44.6% drop).
+* Horizontal M8 straps 0.6 um wide, a VDD and a VSS strap every 10.8 um. The stacked vias from M5 to M8
+  give M6 pads as tall as the M8 strap, and the deck allows at most 0.64 um (M6.W.2, broken at every
+  stack in run pass-1 with 1.6 um straps).
+* Vertical M9 straps 1.6 um wide, a VDD and a VSS strap every 10.8 um, spread evenly so that both ends
+  of the macro row lie under one. They are the block's supply pins. M4 and M6 carry no power.
+* Static IR drop is at most 3% a rail, 21 mV at the typical corner's 0.7 V, and in a hierarchy the
+  chip's grid adds its own drop on top. The resistance of an M5 strap (3.9 ohm a um) dominates, and
+  its drop grows with the square of the distance between M8 straps, which is why the M8 straps are
+  dense. On the pass-1 placement the grid gave 1.70% on each rail (trial of run pass-2), against 3.90%
+  and 4.97% at the east macro with M9 straps every 21.6 um.
+* Each macro is taken as 2.0 mW, 2.9 mA, an estimate because the macros have no power model, so the
+  grid keeps a margin below the limit.
 
 DFT
 ---
@@ -462,8 +478,10 @@ measured at first synthesis                                53,558
   requests 8 lanes x 9 (pending, half, row), 72, arbiter 6, write register 74, read bypass 66. Others:
   write data mux 330, arbiter and merge 250, hold and staging muxes 90, bypass 75, pending and loss
   logic 45, 8 clock gates with their ORs 16.
-* Return port flops: input register 1,075 (valid, phase, 1,024 data, 32 mask, 7 row, 2 swizzle, 8
-  tag), staging and hold tags 16, completion path 18, ready, staging full and hold valid 3.
+* Return port flops: input register 1,097 (valid, phase, 1,024 data, 32 mask, 7 row, 24 key in eight
+  copies, 8 tag), 8 phase copies, staging and hold tags 16, completion path 18, ready, staging full and
+  hold valid 3. The estimate was made with one 2-bit swizzle register, and the key copies came with
+  run pass-2.
 * Swizzle: 528 mux cells (16 words and their mask bits) for the phase and 528 for each of three
   butterfly stages, plus select buffers.
 * Store port flops: queue 2 x 360, active beat 257, ready, count, pointers and done 7. Other cells:
