@@ -3,7 +3,6 @@
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 finish: $(BUILD_DIR)/final.gds
-views: $(BUILD_DIR)/views/$(DESIGN).lef
 
 # An ECO round starts from the routed database, and the final database is then written from its result.
 eco:
@@ -42,7 +41,13 @@ GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 # The macro is a black box with no layout, so its cell stays empty in the GDS.
 GDS_ALLOW_EMPTY = fakeregfile.*
 TYPICAL_LIBS = $(foreach vt,LVT RVT SLVT,$(call vt_libs,$(vt),TT)) $(MACRO_LIBS)
-VIEW_CORNERS = slow typical fast
+VIEW_DIR = $(BUILD_DIR)/views
+VIEW_CORNERS = SS TT FF
+view_libs_SS = $(SLOW_LIBS)
+view_libs_TT = $(TYPICAL_LIBS)
+view_libs_FF = $(FAST_LIBS)
+VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner)_min.lib)
+views: $(VIEW_FILES)
 
 # HASHES
 $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/placed.odb FORCE
@@ -56,7 +61,7 @@ $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.odb FORCE
 $(BUILD_DIR)/finish.hash: $(FINISH_INPUT) FORCE
 	$(call hash,$< flow/finish.tcl,$(FILL_CELLS) $(GDS_FILES) $(GDS_ALLOW_EMPTY))
 $(BUILD_DIR)/views.hash: $(BUILD_DIR)/final.odb FORCE
-	$(call hash,$< flow/views.tcl $(SDC_FUNC) constraints/common.tcl,$(VIEW_CORNERS) $(RCX_RULES))
+	$(call hash,$< flow/views.tcl $(SDC_FUNC) constraints/common.tcl,$(VIEW_CORNERS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(RCX_RULES))
 
 # STAGES
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.hash
@@ -86,6 +91,8 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(BUILD_DIR)/klayout.lyt
 	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
 	  -rm $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1 || (tail -20 $(LOG_DIR)/gds.log; rm -f $@; exit 1)
 
-$(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views.hash
-	@mkdir -p $(BUILD_DIR)/views
-	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(OPENROAD) -log $(LOG_DIR)/views_$(corner).log flow/views.tcl > $(LOG_DIR)/views_$(corner).out &&) true
+# VIEWS
+# Each corner is a session of its own, so that make -j can run them side by side.
+$(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%_min.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(BUILD_DIR)/views.hash
+	@mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*)" $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl > $(LOG_DIR)/views_$*.out
