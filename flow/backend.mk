@@ -46,7 +46,8 @@ VIEW_CORNERS = SS TT FF
 view_libs_SS = $(SLOW_LIBS)
 view_libs_TT = $(TYPICAL_LIBS)
 view_libs_FF = $(FAST_LIBS)
-VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner)_min.lib)
+VIEW_FILES = $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_pins.txt \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner)_min.lib)
 views: $(VIEW_FILES)
 
 # HASHES
@@ -61,7 +62,7 @@ $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.odb FORCE
 $(BUILD_DIR)/finish.hash: $(FINISH_INPUT) FORCE
 	$(call hash,$< flow/finish.tcl,$(FILL_CELLS) $(GDS_FILES) $(GDS_ALLOW_EMPTY))
 $(BUILD_DIR)/views.hash: $(BUILD_DIR)/final.odb FORCE
-	$(call hash,$< flow/views.tcl $(SDC_FUNC) constraints/common.tcl,$(VIEW_CORNERS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(RCX_RULES))
+	$(call hash,$< flow/views.tcl flow/views_abstract.tcl flow/pin_positions.tcl $(SDC_FUNC) constraints/common.tcl $(PIN_ORDER),$(VIEW_CORNERS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(RCX_RULES) $(FILL_CELLS) $(TAP_CELL))
 
 # STAGES
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.hash
@@ -96,3 +97,15 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(BUILD_DIR)/klayout.lyt
 $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%_min.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(BUILD_DIR)/views.hash
 	@mkdir -p $(VIEW_DIR)
 	VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*)" $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl > $(LOG_DIR)/views_$*.out
+
+$(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_pwr.v &: $(BUILD_DIR)/views.hash
+	@mkdir -p $(VIEW_DIR)
+	$(OPENROAD) -log $(LOG_DIR)/views_abstract.log flow/views_abstract.tcl > $(LOG_DIR)/views_abstract.out
+
+$(VIEW_DIR)/$(DESIGN)_pins.txt: $(BUILD_DIR)/views.hash
+	@mkdir -p $(VIEW_DIR)
+	$(OPENROAD) -log $(LOG_DIR)/pin_positions.log flow/pin_positions.tcl > $(LOG_DIR)/pin_positions.out
+
+$(VIEW_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
