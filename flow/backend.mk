@@ -46,8 +46,11 @@ VIEW_CORNERS = SS TT FF
 view_libs_SS = $(SLOW_LIBS)
 view_libs_TT = $(TYPICAL_LIBS)
 view_libs_FF = $(FAST_LIBS)
+view_sdc_func = $(SDC_FUNC)
+view_sdc_shift = $(SDC_SHIFT)
 VIEW_FILES = $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_pins.txt \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner)_min.lib)
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner)_min.lib) \
+  $(foreach mode,func shift,$(VIEW_DIR)/$(DESIGN)_$(mode).sdc)
 views: $(VIEW_FILES)
 
 # HASHES
@@ -62,7 +65,7 @@ $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.odb FORCE
 $(BUILD_DIR)/finish.hash: $(FINISH_INPUT) FORCE
 	$(call hash,$< flow/finish.tcl,$(FILL_CELLS) $(GDS_FILES) $(GDS_ALLOW_EMPTY))
 $(BUILD_DIR)/views.hash: $(BUILD_DIR)/final.odb FORCE
-	$(call hash,$< flow/views.tcl flow/views_abstract.tcl flow/pin_positions.tcl $(SDC_FUNC) constraints/common.tcl $(PIN_ORDER),$(VIEW_CORNERS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(RCX_RULES) $(FILL_CELLS) $(TAP_CELL))
+	$(call hash,$< flow/views.tcl flow/views_sdc.tcl flow/views_abstract.tcl flow/pin_positions.tcl flow/load.tcl $(SDC_FUNC) $(SDC_SHIFT) constraints/common.tcl $(PIN_ORDER),$(VIEW_CORNERS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(RCX_RULES) $(FILL_CELLS) $(TAP_CELL))
 
 # STAGES
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.hash
@@ -93,10 +96,15 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(BUILD_DIR)/klayout.lyt
 	  -rm $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1 || (tail -20 $(LOG_DIR)/gds.log; rm -f $@; exit 1)
 
 # VIEWS
-# Each corner is a session of its own, so that make -j can run them side by side.
+# Each corner and each mode is a session of its own, so that make -j can run them side by side.
 $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%_min.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(BUILD_DIR)/views.hash
 	@mkdir -p $(VIEW_DIR)
 	VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*)" $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl > $(LOG_DIR)/views_$*.out
+
+$(VIEW_DIR)/$(DESIGN)_%.sdc: $(BUILD_DIR)/views.hash $(VIEW_DIR)/$(DESIGN)_SS.spef
+	@mkdir -p $(BUILD_DIR)/reports
+	VIEW_MODE=$* VIEW_SDC=$(view_sdc_$*) VIEW_SPEF=$(VIEW_DIR)/$(DESIGN)_SS.spef \
+	  $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views_sdc.tcl > $(LOG_DIR)/views_$*.out
 
 $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_pwr.v &: $(BUILD_DIR)/views.hash
 	@mkdir -p $(VIEW_DIR)
