@@ -240,3 +240,64 @@ pictures: $(BUILD_DIR)/final.odb $(BUILD_DIR)/route_global.odb
 	  $(PICTURE_OPENROAD) -log $(LOG_DIR)/pictures.log flow/pictures.tcl > $(LOG_DIR)/pictures.out
 	PICTURE_DB=$(BUILD_DIR)/route_global.odb PICTURE_KIND=congestion PICTURE_DIR=$(BUILD_DIR)/pictures \
 	  $(PICTURE_OPENROAD) -log $(LOG_DIR)/pictures_congestion.log flow/pictures.tcl > $(LOG_DIR)/pictures_congestion.out
+
+# VIEW CHECK
+# The views as the parent reads them: the GDS in KLayout, the LEF and both netlists in OpenROAD, and
+# the Liberty and the standalone SDC in OpenSTA, held against the flat block at SS and FF. The
+# sessions are independent, so make -j4 runs them side by side.
+.PHONY: check-views check-views-fails
+VIEW_CHECK_DIR = $(BUILD_DIR)/views_check
+VIEW_TOLERANCE_PS = 3.0
+VIEW_CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads 1
+VIEW_STA = sta -no_init -no_splash -exit
+VIEW_CHECKS = gds abstract netlist netlist_pwr $(foreach corner,SS FF,model_$(corner) sdc_func_$(corner) sdc_shift_$(corner))
+
+define view_check
+	@mkdir -p $(VIEW_CHECK_DIR)
+	$(1) > $@ 2>&1; status=$$?; grep '^VIEWS' $@; test $$status -eq 0 || { tail -n 5 $@ | grep -v '^VIEWS'; exit 1; }
+endef
+
+check-views: $(foreach check,$(VIEW_CHECKS),$(VIEW_CHECK_DIR)/$(check).log)
+
+$(VIEW_CHECK_DIR)/gds.log: FORCE
+	$(call view_check,$(PYTHON_EXE) checks/views_gds.py)
+
+$(VIEW_CHECK_DIR)/abstract.log: FORCE
+	$(call view_check,VIEW_CHECK=abstract $(VIEW_CHECK_OPENROAD) checks/views.tcl)
+
+$(VIEW_CHECK_DIR)/netlist.log: FORCE
+	$(call view_check,VIEW_CHECK=netlist VIEW_NETLIST=$(DESIGN).v $(VIEW_CHECK_OPENROAD) checks/views.tcl)
+
+$(VIEW_CHECK_DIR)/netlist_pwr.log: FORCE
+	$(call view_check,VIEW_CHECK=netlist VIEW_NETLIST=$(DESIGN)_pwr.v $(VIEW_CHECK_OPENROAD) checks/views.tcl)
+
+$(VIEW_CHECK_DIR)/flat_%.log: FORCE
+	$(call view_check,VIEW_SIDE=flat VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*)" $(VIEW_STA) checks/views_timing.tcl)
+
+$(VIEW_CHECK_DIR)/model_%.log: $(VIEW_CHECK_DIR)/flat_%.log $(VIEW_CHECK_DIR)/abstract.log FORCE
+	$(call view_check,VIEW_SIDE=model VIEW_CORNER=$* VIEW_LIB=$(VIEW_DIR)/$(DESIGN)_$*.lib \
+	  VIEW_LIB_MIN=$(VIEW_DIR)/$(DESIGN)_$*_min.lib $(VIEW_STA) checks/views_timing.tcl)
+
+$(VIEW_CHECK_DIR)/sdc_%.log: FORCE
+	$(call view_check,VIEW_SIDE=sdc VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  VIEW_LIBS="$(view_libs_$(word 2,$(subst _, ,$*)))" VIEW_SLACK=$(BUILD_DIR)/reports/views_$(word 1,$(subst _, ,$*))_slack.txt \
+	  $(VIEW_STA) checks/views_timing.tcl)
+
+# The fast corner's models read at the slow corner must fail on their arcs, and one setup arc moved
+# by 4 ps must fail on that arc alone.
+check-views-fails: $(VIEW_CHECK_DIR)/flat_SS.log $(VIEW_CHECK_DIR)/abstract.log
+	@if VIEW_SIDE=model VIEW_CORNER=SS VIEW_LIB=$(VIEW_DIR)/$(DESIGN)_FF.lib VIEW_LIB_MIN=$(VIEW_DIR)/$(DESIGN)_FF_min.lib \
+	  $(VIEW_STA) checks/views_timing.tcl > $(VIEW_CHECK_DIR)/wrong_corner.log 2>&1; then \
+	  echo "check-views-fails: the check passed the fast models at SS"; exit 1; fi
+	@grep '^VIEWS FAIL' $(VIEW_CHECK_DIR)/wrong_corner.log | sed -n '1,3p;$$p'
+	@grep -q '^VIEWS FAIL SS .*: model .* ps, flat .* ps$$' $(VIEW_CHECK_DIR)/wrong_corner.log \
+	  || { echo "check-views-fails: the check failed the fast models, but not on their arcs"; exit 1; }
+	VIEW_LIB=$(VIEW_DIR)/$(DESIGN)_SS.lib CASE_LIB=$(VIEW_CHECK_DIR)/perturbed_SS.lib tclsh tests/cases/perturbed_arc.tcl
+	@if VIEW_SIDE=model VIEW_CORNER=SS VIEW_LIB=$(VIEW_CHECK_DIR)/perturbed_SS.lib VIEW_LIB_MIN=$(VIEW_DIR)/$(DESIGN)_SS_min.lib \
+	  $(VIEW_STA) checks/views_timing.tcl > $(VIEW_CHECK_DIR)/perturbed_arc.log 2>&1; then \
+	  echo "check-views-fails: the check passed a setup arc moved by 4 ps"; exit 1; fi
+	@grep '^VIEWS FAIL' $(VIEW_CHECK_DIR)/perturbed_arc.log
+	@test "$$(grep -c '^VIEWS FAIL SS ' $(VIEW_CHECK_DIR)/perturbed_arc.log)" = 1 \
+	  && grep -q '^VIEWS FAIL SS st_valid setup rise: ' $(VIEW_CHECK_DIR)/perturbed_arc.log \
+	  || { echo "check-views-fails: the check failed, but not on the moved arc alone"; exit 1; }
+	@echo "check-views-fails: the check failed as it must"
