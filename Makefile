@@ -301,3 +301,17 @@ check-views-fails: $(VIEW_CHECK_DIR)/flat_SS.log $(VIEW_CHECK_DIR)/abstract.log
 	  && grep -q '^VIEWS FAIL SS st_valid setup rise: ' $(VIEW_CHECK_DIR)/perturbed_arc.log \
 	  || { echo "check-views-fails: the check failed, but not on the moved arc alone"; exit 1; }
 	@echo "check-views-fails: the check failed as it must"
+
+# INTEGRATION FIGURES
+# Every figure of the integration notes: clock insertion and the asynchronous paths from the final
+# database and the views' parasitics, the port figures of the view check's flat timing, the scan
+# chains, the supply pins of the LEF, and power and IR drop of the last sign-off run.
+.PHONY: integration-figures
+integration-figures: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/reports/integration_$(corner).txt) \
+  $(VIEW_CHECK_DIR)/flat_SS.log $(VIEW_CHECK_DIR)/flat_FF.log
+	tclsh flow/integration_table.tcl
+
+$(BUILD_DIR)/reports/integration_%.txt: FORCE
+	@mkdir -p $(BUILD_DIR)/reports $(LOG_DIR)
+	VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*)" $(OPENROAD) -log $(LOG_DIR)/integration_$*.log flow/integration_figures.tcl \
+	  > $(LOG_DIR)/integration_$*.out
