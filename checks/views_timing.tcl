@@ -145,6 +145,17 @@ if {$side eq "flat"} {
     if {abs($slack - $flow) > 0.05} { fail $line } else { puts "VIEWS PASS $line" }
   }
 
+  # OpenSTA passes no edge through a clock gate whose SE is held at 1, so in shift the scan inputs
+  # behind the gates have no hold check. Sign-off times them, and the parent's OpenSTA will not.
+  if {$mode eq "shift"} {
+    set inputs [get_pins -hierarchical */SI]
+    set untimed 0
+    foreach pin $inputs {
+      if {abs([get_property $pin slack_min]) > 1e6} { incr untimed }
+    }
+    puts "VIEWS NOTE shift $corner: $untimed of [llength $inputs] scan inputs have no hold check in OpenSTA"
+  }
+
 } else {
   # BOUNDARY MODEL
   # The model is read as the parent reads it, in a wrapper of the same ports, its own library for each

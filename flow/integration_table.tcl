@@ -98,6 +98,32 @@ foreach line [lrange [lines $build_dir/reports/scan_chains.txt] 1 end] {
 puts [format "\nScan: %d chains of %d to %d flops, %d lockup latches" [llength $lengths] \
   [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $lockups]
 
+# OUTLINE AND PINS
+foreach line [lines $::env(VIEW_DIR)/smem.lef] {
+  if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} break
+}
+if {![info exists width]} {
+  puts "INTEGRATION FAIL smem.lef has no SIZE"
+  exit 1
+}
+puts [format "\nOutline %.3f x %.3f um, from the LEF" [number $width width] [number $height height]]
+set edges {}
+set layers_of {}
+foreach line [lines $::env(VIEW_DIR)/smem_pins.txt] {
+  lassign $line name edge layer x
+  dict lappend edges $edge [number $x $name]
+  dict incr layers_of $edge,$layer
+}
+foreach edge [dict keys $edges] {
+  set xs [dict get $edges $edge]
+  set counts {}
+  foreach layer {M5 M7} {
+    lappend counts [expr {[dict exists $layers_of $edge,$layer] ? [dict get $layers_of $edge,$layer] : 0}]
+  }
+  puts [format "Pins %s: %d (M5 %d, M7 %d), x = %.3f to %.3f um" $edge [llength $xs] {*}$counts \
+    [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+
 # SUPPLY PINS
 set straps {}
 set pin ""
