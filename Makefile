@@ -224,7 +224,8 @@ signoff: finish views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record > build/signoff.log 2>&1; echo $$? > build/signoff.status
 	tail -n 80 build/signoff.log
 	$(MAKE) -k check-floorplan check-floorplan-fails fourstate fourstate-fails vt-share vt-share-fails \
-	  scan-shift scan-shift-fails FLOORPLAN_DB=$(BUILD_DIR)/final.odb SCAN_DB=$(BUILD_DIR)/final.odb \
+	  scan-shift scan-shift-fails check-views check-views-fails \
+	  FLOORPLAN_DB=$(BUILD_DIR)/final.odb SCAN_DB=$(BUILD_DIR)/final.odb \
 	  VT_DB=$(BUILD_DIR)/final.odb; echo $$? > build/checks.status
 	@echo "signoff exit $$(cat build/signoff.status), own checks exit $$(cat build/checks.status)"
 	test $$(cat build/signoff.status) -eq 0 -a $$(cat build/checks.status) -eq 0
