@@ -63,7 +63,8 @@ proc port_figures {} {
       foreach rf {rise fall} {
         set max [get_property $object slack_max_$rf]
         set min [get_property $object slack_min_$rf]
-        if {![string is double -strict $max] || ![string is double -strict $min]} {
+        # An untimed port reads an infinite slack, which Tcl takes for a number.
+        if {![string is double -strict $max] || ![string is double -strict $min] || abs($max) > 1e6 || abs($min) > 1e6} {
           fail "$side $port $rf: no slack ($max, $min)"
           continue
         }
@@ -209,7 +210,11 @@ if {$side eq "flat"} {
     }
   }
   foreach port {rst_n ring_rst_n} {
-    if {[dict exists $model $port]} { fail "$port has arcs in the model" }
+    foreach clock {clk ring_clk} {
+      if {[llength [get_timing_edges -from [get_pins u_smem/$clock] -to [get_pins u_smem/$port]]]} {
+        fail "$port has arcs to $clock in the model"
+      }
+    }
   }
   puts [format "VIEWS %s %-16s %-10s %-20s %-4s %9s %9s %9s" $corner group figure "worst pin" data flat model "largest"]
   foreach key [lsort [dict keys $worst]] {
