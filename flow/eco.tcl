@@ -45,10 +45,15 @@ proc layout_state {block} {
 set before [layout_state $block]
 
 # REPAIR
+# Electrical repair runs again after timing repair, because hold buffers and delay cells at the port
+# inputs left 71 pins over the slew limit at global route (run pass-2).
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
   -max_utilization $::env(MAX_UTILIZATION_PCT) -max_buffer_percent $::env(HOLD_BUFFER_PCT) -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+report_worst_slack -max
+report_worst_slack -min
 
 # Cells that the repair left alone are locked while the new and resized ones are legalised, so that
 # their wires stay valid.
