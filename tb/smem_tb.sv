@@ -991,6 +991,8 @@ module smem_tb;
     read_sweep(96, 8);
   endtask
 
+  int first_winner;                          // port that won every macro after the first such reset
+
   task automatic run_core_reset();
     logic [31:0] counts_before [3];
     logic [31:0] during [3];
@@ -1074,6 +1076,61 @@ module smem_tb;
     join
     wait_weights_after_core_reset();
     check_store_weight(0, "core reset after three WEIGHTS writes");
+
+    section("Arbitration in the first cycles after a core reset, whatever was granted before it");
+    first_winner = -1;
+    first_grants_after_reset(0);
+    first_grants_after_reset(1);
+    read_sweep(70, 3);
+  endtask
+
+  // ARBITRATION AFTER A CORE RESET
+  // A lone full sector at weights 0 ends its port's turn in every macro, which leaves every arbiter
+  // in one turn state, and not the same one after a ret0 and after a ret1 sector. A reset puts all
+  // arbiters into one state whatever came before, so full sectors on both ports, held across the
+  // reset and taken together, must lose in no macro on one port and in every macro on the other,
+  // and the winning port must be the same after both resets.
+  task automatic first_grants_after_reset(int last_port);
+    string label = $sformatf("first grants after a core reset that follows a lone ret%0d sector", last_port);
+    int items [2];
+    int late [2];
+    int winner;
+
+    wait_idle();
+    push_sector(last_port, 70, 2'd0, '1);
+    wait_idle();
+    step(20);
+
+    for (int p = 0; p < 2; p++)
+      items[p] = u_model.last_item(p) + 1;
+    fork
+      core_reset(20);
+      begin
+        step(4);
+        push_sector(0, 71, 2'(random_below(4)), '1);
+        push_sector(1, 72, 2'(random_below(4)), '1);
+      end
+    join
+    wait_idle();
+
+    if (u_model.accept_of(0, items[0]) != u_model.accept_of(1, items[1])) begin
+      fail($sformatf("%s: ret0 and ret1 accepted in cycles %0d and %0d, not together", label,
+                     u_model.accept_of(0, items[0]), u_model.accept_of(1, items[1])));
+      return;
+    end
+    for (int p = 0; p < 2; p++)
+      late[p] = u_model.done_of(p, items[p]) - u_model.accept_of(p, items[p]) - COPY_LATENCY;
+    $display("%s: ret0 %0d and ret1 %0d cycles late", label, late[0], late[1]);
+    if (late[0] + late[1] != 1 || late[0] * late[1] != 0) begin
+      fail($sformatf("%s: ret0 and ret1 sectors on two rows completed %0d and %0d cycles late, so the macros' arbiters did not restart from one state",
+                     label, late[0], late[1]));
+      return;
+    end
+    winner = late[0] == 0 ? 0 : 1;
+    if (first_winner < 0)
+      first_winner = winner;
+    else if (winner != first_winner)
+      fail($sformatf("%s: ret%0d won every macro, but ret%0d did after the other reset", label, winner, first_winner));
   endtask
 
   task automatic ring_reset_pulse(string label);
@@ -1121,6 +1178,10 @@ module smem_tb;
       traffic_stop();
       check_store_weight(0, $sformatf("after ring reset %0d", k + 1));
     end
+
+    section("Weights of 0 reach the arbiters no earlier than the hold-off after a ring reset allows");
+    for (int i = 0; i < 3; i++)
+      weights_after_ring_reset(5 * i + 2, 3 * i);
 
     for (int i = 0; i < 40; i++) begin
       ring_read(STATUS, status);
@@ -1926,6 +1987,82 @@ module smem_tb;
       $display("%s: written in cycle %0d, no store turn cut short, STATUS[1] read 1 in cycle %0d, weights 0 held by cycle %0d",
                label, issued, held, taken);
     end
+  endtask
+
+  // WEIGHTS AFTER A RING RESET
+  // The store holds turns at weight 15 against ret1 in one macro while the ring is reset. The
+  // internal reset releases at the fourth ring edge after ring_rst_n rises, the weights request then
+  // stays low for two ring cycles, and the core captures it two core edges after it rises at the
+  // earliest. A store turn cut short shows that the weights of 0 were in the arbiter at its last
+  // win, which must not come before that second core edge. Such a turn must also be seen, because
+  // the core takes the weights of 0 at the next exchange.
+  localparam int RING_RESET_WATCH = 300;     // cycles of traffic after the release
+
+  task automatic weights_after_ring_reset(int macro, int offset);
+    string label = $sformatf("weights after a ring reset, macro %0d", macro);
+    int sector_first;
+    int beat_first;
+    int earliest;
+    int store_wins;
+    int last_store_win;
+    int cut_wins;
+    int cut_win;
+
+    wait_idle();
+    set_weights(4'd0, 4'd0, TURN_STORE_WEIGHT);
+    sector_first = u_model.last_item(TURN_COPY_PORT) + 1;
+    beat_first = u_model.last_item(STORE) + 1;
+    feed_port = TURN_COPY_PORT;
+    feed_macro = macro;
+    feed_row = TURN_COPY_ROW;
+    feed_on = 1;
+    feed_beats = 1;
+    step(60 + offset);
+
+    ring_rst_n = 0;
+    step(40);
+    ring_rst_n = 1;
+    repeat (4 + 2) @(posedge ring_clk);
+    repeat (2) @(posedge clk);
+    #1;
+    earliest = u_model.cycle;
+    step(RING_RESET_WATCH);
+    feed_on = 0;
+    feed_beats = 0;
+    wait_idle();
+    arbitration_weight = '{4'd0, 4'd0, 4'd0};
+
+    if (!rebuild_turns(sector_first, beat_first, label))
+      return;
+
+    // ret1 has weight 0 before and after, so each of its grants hands the turn to the store afresh
+    store_wins = -1;
+    last_store_win = -1;
+    cut_win = -1;
+    foreach (turn_copy_asks[k]) begin
+      int c = turn_base + k;
+      if (turn_copy_wins[k]) begin
+        if (cut_win < 0 && turn_store_asks[k] && store_wins > 0 && store_wins <= int'(TURN_STORE_WEIGHT)) begin
+          cut_wins = store_wins;
+          cut_win = last_store_win;
+        end
+        store_wins = 0;
+      end else if (turn_store_asks[k]) begin
+        if (store_wins >= 0)
+          store_wins++;
+        last_store_win = c;
+      end
+    end
+
+    if (cut_win < 0) begin
+      fail($sformatf("%s: no store turn cut short in the %0d cycles after the release, so the core never took the weights of 0",
+                     label, RING_RESET_WATCH));
+      return;
+    end
+    $display("%s: first store turn cut short after %0d wins in cycle %0d, earliest cycle %0d", label, cut_wins, cut_win, earliest);
+    if (cut_win < earliest)
+      fail($sformatf("%s: a store turn ended after %0d wins in cycle %0d, so the weights of 0 were in the arbiter before cycle %0d, the earliest that the ring's hold-off and the two-flop crossing allow",
+                     label, cut_wins, cut_win, earliest));
   endtask
 
   task automatic run_arbitration();
