@@ -532,8 +532,10 @@ Run or check       Covers
 ``mixed_max``      random traffic with weights (0, 15, 15) and random weights
 ``core_reset``     valid held across the reset edge, reset with partial sectors pending, weights after
                    one, two and three writes, a ring read during the reset, an access in the first
-                   cycle after it
-``ring_reset``     the same for the ring domain
+                   cycle after it, and the same first grant in all 16 arbiters after a reset,
+                   whatever the grants before it
+``ring_reset``     the same for the ring domain, and no new weights in force before the earliest cycle
+                   that the ring reset's release, the two-cycle hold-off and the synchroniser allow
 ``ring``           register access, errors, forwarding and back-pressure
 ``arbitration``    in every macro at weights (0, 0, 2) and (1, 1, 13), each copy port against store
                    beats of eight rows with every completion at the cycle that the weighted turns give,
@@ -551,6 +553,17 @@ own scripts        scan shift simulation through every chain, four-state Icarus 
                    routing layers, chain balance). Port-register skew and insertion delay are
                    sign-off's own clocks check, so no script repeats them.
 ================== ===================================================================================
+
+Three mutants survive the mutants check, and we know of no test at the ports that tells them apart:
+
+* Slice 15's write enable without its reset (mutant 17) raises the write enable for the first reset
+  cycle only, with a write mask of zero, so nothing is written and the bypass is reset too.
+* The weights capture without its acknowledge term (mutant 108) captures again while the request is
+  high, but the held weights only change while the request is low, so every capture stores the same
+  value as long as two core edges fit in a ring cycle.
+* The hold-off counter with its bit 1 forced (mutant 93) starts the weights request one ring cycle
+  earlier after a ring reset. The request has still been low for two ring cycles, and the interface
+  bounds the exchange only from above, so the outputs change only within what it allows.
 
 The testbench runs the depth that is configured, since it overrides no parameter. Depth 1 is checked
 for deadlock in the message model; its store rate follows from the derivation above and is not
