@@ -288,3 +288,22 @@ placed, after both reviews.
      - clock tree stage; sign-off clocks check (port-register rule)
      - pass: 4,787 hold buffers and setup -11 ps after the tree, and sign-off's clocks check passes
        on the final database (run pass-1)
+   * - D7
+     - One swizzle register in each return port drove the butterfly's selects in all eight pairs, 528
+       mux selects across the block, and the far slices' hold registers missed setup by 110 ps at
+       sign-off (run pass-1).
+     - serious
+     - The pattern key is decoded at the pins and registered once for each pair, as is the phase, and
+       pair i's muxes read copy i. Latency is unchanged.
+     - bench (all ten runs); sign-off slack
+     - RESULT_D7
+   * - D8
+     - In ``shift`` both clocks run from one source, and the ring slave's crossing registers were
+       timed between a ring tree of about 110 ps and a core tree of about 230 ps at the fast corner.
+       Hold missed by 230 ps at SS and 157 ps at FF (run pass-1). The functional hold exceptions on
+       the crossings hid the same paths from the flow's repair.
+     - serious
+     - The ring clock gets ``BUFx12`` stages at its root until its mean arrival is within 10 ps of the
+       core clock's, and the crossings keep their hold checks in ``func``, so the flow repairs them.
+     - sign-off slack in ``shift`` at SS and FF
+     - RESULT_D8

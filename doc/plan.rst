@@ -554,7 +554,8 @@ own scripts        scan shift simulation through every chain, four-state Icarus 
                    sign-off's own clocks check, so no script repeats them.
 ================== ===================================================================================
 
-Three mutants survive the mutants check, and we know of no test at the ports that tells them apart:
+Three mutants survive the mutants check. Two can't be told apart at the ports, and the third changes
+only timing that the interface leaves open:
 
 * Slice 15's write enable without its reset (mutant 17) raises the write enable for the first reset
   cycle only, with a write mask of zero, so nothing is written and the bypass is reset too.
