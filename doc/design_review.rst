@@ -5,7 +5,7 @@ The plan was reviewed twice by reading, against the requirements, before the RTL
 finding below names the case that fails, its severity, the fix now in the specification (or why there
 is none), and the testbench run or flow run that covers it. The result column says what that run
 showed, and is "not run" until it has been run. Bench results are from the ten testbench runs, and flow results
-from run trial-1, its rerun and run pass-1.
+from run trial-1, its rerun, run pass-1 and run pass-2.
 
 First review
 ------------
@@ -151,7 +151,9 @@ Budgets
      - The head beat's requests load into the slices a cycle earlier; arbitration reads slice
        registers only.
      - placed timing at SS with OCV (trial run record); sign-off slack
-     - open: -61 ps after placement; the store loop is among the setup misses of -110 ps in run pass-1
+     - open: -61 ps after placement; the store loop is among the setup misses of -110 ps in run
+       pass-1. In run pass-2, with LVT clock gates and repair on global-route parasitics, the loop's
+       endpoints are within 2 ps at global route (store entry gates -1.7 ps); not yet signed off
    * - B2
      - A whole sector a cycle needs about 2,570 wires at the middle against about 2,025 tracks.
      - serious
@@ -261,7 +263,8 @@ placed, after both reviews.
      - serious
      - The load only opens the clock gate of a loaded copy of the request and sets a select flag.
      - placed timing at SS with OCV; sign-off slack
-     - open: -61 ps after placement, -110 ps on the entry gates at global route in run pass-1
+     - open: -61 ps after placement, -95 ps on the entry gates at sign-off in run pass-1, -1.7 ps at
+       global route after repair in run pass-2; not yet signed off
    * - D4
      - A read due in the first cycle of a core reset still loads its row while ``rd_valid`` is low.
      - minor
@@ -296,7 +299,8 @@ placed, after both reviews.
      - The pattern key is decoded at the pins and registered once for each pair, as is the phase, and
        pair i's muxes read copy i. Latency is unchanged.
      - bench (all ten runs); sign-off slack
-     - RESULT_D7
+     - open: the worst path to a hold register is -14.7 ps at global-route parasitics after repair in
+       run pass-2 (-109.8 ps at sign-off in pass-1); not yet signed off
    * - D8
      - In ``shift`` both clocks run from one source, and the ring slave's crossing registers were
        timed between a ring tree of about 110 ps and a core tree of about 230 ps at the fast corner.
@@ -306,4 +310,5 @@ placed, after both reviews.
      - The ring clock gets ``BUFx12`` stages at its root until its mean arrival is within 10 ps of the
        core clock's, and the crossings keep their hold checks in ``func``, so the flow repairs them.
      - sign-off slack in ``shift`` at SS and FF
-     - RESULT_D8
+     - open: seven stages brought the ring clock's mean to 331 ps against 327 ps (slow corner), and
+       hold was +8.1 ps at global route in run pass-2; not yet signed off

@@ -20,14 +20,13 @@ Cause
 Trials
 ------
 
-================================================  ============  ============  ==============
-Grid                                              VDD           VSS           tallest M6 pad
-================================================  ============  ============  ==============
-pass-1: M8 1.6 um at 21.6 um, M9 1.6 at 21.6 um   3.005%        44.56%        1.574 um
-core straps to 0.3 um below the macros, M8 0.6 um
-at 10.8 um, M9 at 21.6 um                         3.90%         4.97%         0.534 um
-as above with M9 at 10.8 um, spread evenly        1.70%         1.70%         0.534 um
-================================================  ============  ============  ==============
+=========================================================  =======  =======  ===============
+Grid                                                       VDD      VSS      tallest M6 pad
+=========================================================  =======  =======  ===============
+pass-1 (M8 1.6 um every 21.6 um, M9 every 21.6 um)         3.005%   44.56%   1.574 um
+core straps to the macros, M8 0.6 um every 10.8 um         3.90%    4.97%    0.534 um
+the same with M9 every 10.8 um, spread evenly              1.70%    1.70%    0.534 um
+=========================================================  =======  =======  ===============
 
 The second grid fixed the top row and the M6 pads, and the core's drop fell to about 12 mV, but the
 narrower M8 straps now had to carry the east macro's 2.9 mA about 12 um to the last M9 strap at

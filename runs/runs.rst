@@ -4,19 +4,26 @@ Runs
 Setup and hold are at the slow and fast corners with OCV and ideal clocks until a tree is built.
 Figures from the macros' typical-only view are estimates.
 
-=============  ==============  =========  ==========  =========  ========  =====  ==============
-Run            Stage reached   WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Outline (um)
-=============  ==============  =========  ==========  =========  ========  =====  ==============
-trial-1        global route    -135.7     -28,346     -8.7       0         n/a    258.8 x 103.7
-trial-1 rerun  global route    -61.1      -2,890      -6.7       0         n/a    260.5 x 104.2
-place-3        placement       -47.6      -1,204      -7.0       n/a       n/a    260.5 x 104.2
-cts-1          CTS, trial GR   -63.8      -1,500      -44.4      108       n/a    260.5 x 104.2
-cts-2          CTS             -49.4      -335        -48.8      n/a       n/a    260.5 x 104.2
-route-1        global route    -49.4      -342        -48.8      3,048     n/a    260.5 x 104.2
-pass-1         sign-off        -109.8     -15,750     -22.5      0         63     260.1 x 104.2
-=============  ==============  =========  ==========  =========  ========  =====  ==============
+==============  ==============  =========  ==========  =========  ========  =====  ==============
+Run             Stage reached   WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Outline (um)
+==============  ==============  =========  ==========  =========  ========  =====  ==============
+trial-1         global route    -135.7     -28,346     -8.7       0         n/a    258.8 x 103.7
+trial-1 rerun   global route    -61.1      -2,890      -6.7       0         n/a    260.5 x 104.2
+place-3         placement       -47.6      -1,204      -7.0       n/a       n/a    260.5 x 104.2
+cts-1           CTS, trial GR   -63.8      -1,500      -44.4      108       n/a    260.5 x 104.2
+cts-2           CTS             -49.4      -335        -48.8      n/a       n/a    260.5 x 104.2
+route-1         global route    -49.4      -342        -48.8      3,048     n/a    260.5 x 104.2
+pass-1          sign-off        -109.8     -15,750     -22.5      0         63     260.1 x 104.2
+hold-margin-20  CTS, GR halted  +2.6       0           -22.0      n/a       n/a    260.1 x 104.2
+grid-trial      IR on pass-1    n/a        n/a         n/a        n/a       n/a    260.1 x 104.2
+pass-2          detailed route  -14.7      -22.6       +8.1       0         359    260.1 x 104.2
+==============  ==============  =========  ==========  =========  ========  =====  ==============
 
 WNS, TNS and hold are read on the placed database for the trial runs, and after the tree's setup
 repair for cts-1 (hold after its stopped hold repair). For pass-1 they are sign-off's, with extracted
-parasitics, and DRC counts the markers in the windows that the deck ran on. Each run has its own record, except place-3, the CI flow's placement at commit 8d7898f (slice gates
+parasitics, and DRC counts the markers in the windows that the deck ran on. For hold-margin-20 they are
+the tree stage's after its repair, and its global route was stopped with overflow after 31 extra
+rounds. The grid trial rebuilt only the power grid of pass-1's final database and ran sign-off's IR
+check (1.70% a rail). For pass-2 they are the flow's own at global-route parasitics after that stage's
+repair, and DRC is the router's own count after its sixteenth iteration, where the run stopped. Each run has its own record, except place-3, the CI flow's placement at commit 8d7898f (slice gates
 without a reset term), whose figures are the placement step's own closing lines.
