@@ -93,23 +93,23 @@ Routing over the block
 Supplies
 --------
 
-``VDD`` and ``VSS`` are the LEF's supply pins, 12 straps each on M9, 1.6 um wide and 21.6 um apart.
-``VSS`` straps start at x = 2.28 um and ``VDD`` straps at x = 5.48 um, and all run from y = 1.071 to
-103.149 um, the extent of the core.
-
-The grid inside is set in ``flow/config.mk`` and built by ``flow/pdn.tcl``:
+``VDD`` and ``VSS`` are the LEF's supply pins, vertical straps on M9 that run from y = 1.071 to
+103.149 um, the extent of the core. The grid inside is set in ``flow/config.mk`` and built by
+``flow/pdn.tcl``:
 
 * Rails on M1 and M2 in every row, ``PDN_RAIL_PITCH_UM`` (0.54 um) apart.
 * Vertical M5 straps in ``VDD`` and ``VSS`` pairs, ``PDN_M5_WIDTH_UM`` (0.12 um) wide, every
   ``PDN_M5_PITCH_UM`` (10.8 um) over the logic and every ``PDN_MACRO_M5_PITCH_UM`` (2.16 um) across
-  the macros' M4 supply stripes.
-* Horizontal M8 straps, ``PDN_M8_WIDTH_UM`` (1.6 um) every ``PDN_M8_PITCH_UM`` (21.6 um), and vertical
-  M9 straps, ``PDN_M9_WIDTH_UM`` (1.6 um) every ``PDN_M9_PITCH_UM`` (21.6 um). M4 and M6 carry no
-  power.
+  the macros' M4 supply stripes. Over the logic they end ``PDN_MACRO_SOUTH_HALO_UM`` (0.3 um) below
+  the macros.
+* Horizontal M8 straps, ``PDN_M8_WIDTH_UM`` (0.6 um) wide, a ``VDD`` and a ``VSS`` strap every
+  ``PDN_M8_PITCH_UM`` (10.8 um).
+* Vertical M9 straps, ``PDN_M9_WIDTH_UM`` (1.6 um) wide, a ``VDD`` and a ``VSS`` strap every
+  ``PDN_M9_PITCH_UM`` (10.8 um), spread evenly. M4 and M6 carry no power.
 
-The grid is being changed so that the M5 straps reach the top row under the macros and the via
-stacks from M5 to M8 keep their M6 pads within 0.64 um. The strap figures above are those of run
-pass-1 and are to be confirmed from the closing run.
+The views of run pass-1 were built with the earlier grid, which had 12 M9 straps a net, 21.6 um apart
+(``VSS`` from x = 2.28 um, ``VDD`` from 5.48 um), and M8 straps of 1.6 um. The present grid has
+twice as many M9 straps, and its views have not been built yet.
 
 The parent must connect both nets on all 24 straps of every copy, with M9 straps of its own that run
 over the block's straps, or from bumps above them. The pins stop 1.07 um short of the north and south
@@ -119,17 +119,17 @@ The specification's limit for static IR drop is 3% a rail, and the levels of the
 since their drops add. Sign-off feeds the block ideally at its 24 strap shapes, so its figure is the
 block's own share, with each macro taken as 2.0 mW (an estimate).
 
-==== ========================== ===========================================
-Rail Drop in the block, pass-1  Where
-==== ========================== ===========================================
-VDD  3.0049% (21 mV)            ``clk_macro_15_buffer``, (154.062, 66.69) um
-VSS  44.56% (312 mV)            ``clk_macro_5_buffer``, (233.82, 67.5) um
-==== ========================== ===========================================
+==== ========================== ============================================== =====================
+Rail Drop in the block, pass-1  Where                                          Present grid (trial)
+==== ========================== ============================================== =====================
+VDD  3.0049% (21 mV)            ``clk_macro_15_buffer``, (154.062, 66.69) um   1.70% (11.9 mV)
+VSS  44.56% (312 mV)            ``clk_macro_5_buffer``, (233.82, 67.5) um      1.70% (11.9 mV)
+==== ========================== ============================================== =====================
 
-This is an open miss (``smem:ir`` in ``signoff/pending``). The worst cells are the macro clock
-buffers in the top row below the macros, which the M5 straps do not reach. The block alone uses more
-than the whole 3% on both rails, so the parent has no share of it until the closing run shows the
-grid fix.
+Pass-1's figures are an open miss (``smem:ir`` in ``signoff/pending``): the M5 straps of that grid
+did not reach the top row below the macros. The present grid was built over pass-1's placement and
+checked with sign-off's IR check alone (record grid-trial), which gave 1.70% on each rail, so the
+block would leave the parent about 1.3% of the budget. That figure is not from a signed-off layout.
 
 Clocks and port budgets
 -----------------------
@@ -287,6 +287,12 @@ The misses of run pass-1, as they stand in ``signoff/pending``:
   over their 23 fF load.
 * Static IR drop of 44.56% on ``VSS`` and 3.0049% on ``VDD`` (section Supplies).
 * DRC M6.W.2 at the grid's via stacks from M5 to M8, 63 markers.
+
+The flow now carries a fix for each (run pass-2 and its record): the swizzle key copies, LVT clock
+gates and repair on global-route parasitics and in the ECO for setup and hold, a delayed ring clock
+root for ``shift``, and the grid of section Supplies. Run pass-2 reached detailed routing with setup
+-14.7 ps and hold +8.1 ps at global-route parasitics, but no final database, so none of these fixes
+is signed off and the views are still those of pass-1.
 
 Open items of the views:
 
