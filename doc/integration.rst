@@ -7,7 +7,8 @@ register-ring slave for its weights and counters. It is one flat ASAP7 block of 
 and the chip places 24 copies of it. The block is not signed off. Its misses stand in section Known
 misses and open items.
 
-Every figure here is from run pass-1, the first full pass of the frozen RTL to GDS and sign-off, and
+Every figure here is from run pass-1, the first full pass of the frozen RTL to GDS and sign-off,
+except the drop of the present grid (record grid-trial), and
 is printed by ``make integration-figures`` unless another command is named. They are to be replaced
 by those of the closing run. Figures that rest on the macro's typical-only view are estimates.
 
