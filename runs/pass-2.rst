@@ -4,7 +4,7 @@ Pass 2: closure of the pass-1 misses
 Run pass-2 took commit 4978dbe from a clean clone, beside a copy of the locked limits, through
 synthesis, the tree and global routing with the closure changes below, and into detailed routing,
 all on 8 threads. The ECO stage's second electrical repair (commit 52d77d0) was pulled in before the
-ECO stage. Detailed routing had not converged when the session's time ran out, so the ECO stage,
+ECO stage. Detailed routing had not converged when the run was stopped, so the ECO stage,
 the finish stage, the views and the closing ``signoff`` run did not run. Every figure below is from
 the flow's own reports, at placement or global-route parasitics, and none is sign-off's.
 
