@@ -88,6 +88,32 @@ drives an inverter with 8 loads, then buffers with 27 and 63, which is more than
 one pair in one stage, and its register is clocked 50 ps after the hold register. Why the mapped
 netlist gives one key bit that many loads was not traced in this run.
 
+The loop's worst path at global route, from a slice's fresh flag to a replay-queue entry gate
+(slow corner, abridged)::
+
+      391.0  391.0   clock network delay (propagated)
+     53.9  444.9 ^ g_slice[15].u_slice.fresh$_SDFF_PP0_/QN (SDFHx4_ASAP7_75t_SL)
+     49.3  584.8 v _58062_/Y (OR4x1_ASAP7_75t_L)
+     66.9  892.7 v _46622_/Y (OR4x2_ASAP7_75t_SL)
+     43.0  984.2 v _46626_/Y (OR3x2_ASAP7_75t_SL)
+     35.7 1146.9 ^ wire16506/Y (BUFx12f_ASAP7_75t_SL)
+     14.1 1161.0 ^ u_store.g_entry[1].u_entry_gate.u_gate/ENA (ICGx1_ASAP7_75t_L)
+      230.3 1230.3   clock network delay (propagated)
+     -49.5 1159.4   library setup time
+                              -1.6   slack (VIOLATED)
+
+The gate is still clocked 161 ps before the launching flop, since it sits above its own subtree. The
+LVT gate's setup is 49.5 ps where the RVT gate's was 79.5 ps on pass-1's worst loop path, and repair
+on global-route parasitics took the rest, mostly by sizing and faster thresholds on the 16-slice OR.
+The read path, which shares the slices, keeps its margin:
+
+==============================  ===================  ===================  ==============
+Worst setup at SS (ps)          pass-2, tree         pass-2, GR           pass-1, ext.
+==============================  ===================  ===================  ==============
+read output registers           +512.2               +490.9               +481.6
+macro read rows                 +615.9               +552.7               +557.9
+==============================  ===================  ===================  ==============
+
 At global route 71 pins were over the 320 ps slew limit (worst 470 ps at ``u_return0.data_q[567]``,
 behind a port input delay cell), because the hold buffers and delay cells came after the electrical
 repair. The ECO stage now repairs slew again after its timing repair (commit 52d77d0). The SLVT share
