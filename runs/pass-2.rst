@@ -105,7 +105,8 @@ The loop's worst path at global route, from a slice's fresh flag to a replay-que
 The gate is still clocked 161 ps before the launching flop, since it sits above its own subtree. The
 LVT gate's setup is 49.5 ps where the RVT gate's was 79.5 ps on pass-1's worst loop path, and repair
 on global-route parasitics took the rest, mostly by sizing and faster thresholds on the 16-slice OR.
-The read path, which shares the slices, keeps its margin:
+The read path, which shares the slices, keeps its margin. Pass-1's column here reads the flow's own
+extraction, and the table above reads sign-off's parasitics, which gave the same worst slack:
 
 ==============================  ===================  ===================  ==============
 Worst setup at SS (ps)          pass-2, tree         pass-2, GR           pass-1, ext.

@@ -114,7 +114,7 @@ through placement (`make place`), the floorplan check with its failing case, and
 `signoff run --early` on the placed database. It takes about 15 minutes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (global and
-detailed), `make eco` (repair on the extracted layout), `make finish` (fill, final database, netlist,
+detailed), `make eco` (repair on the extracted layout, not yet run), `make finish` (fill, final database, netlist,
 parasitics and GDS), `make views`, `make check-views` and `make check-views-fails`,
 `make integration-figures`, `make pictures`, `make drop-maps` (IR drop maps from the last sign-off
 run), `make test` (bench only), `make fourstate`, `make vt-share`, `make scan-shift`, `make model`
