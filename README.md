@@ -77,8 +77,9 @@ has not been made.
 - Fixes in the flow since pass-1, none signed off yet: swizzle key copies, LVT clock gates, repair on
   global-route parasitics and in a routed ECO stage, a ring clock root delay for `shift`, and the
   power grid of record grid-trial. Run pass-2 took them to detailed routing.
-- Next: find why detailed routing of pass-2 converged slowly (9,783 hold buffers against 4,787 in
-  pass-1, 60% utilization), then run the ECO stage for the first time, and the closing `make signoff`.
+- Next: relieve the port band, where pass-2's hold buffers for the port inputs raised the cell density
+  to 92% and detailed routing converged slowly (9,783 hold buffers against 4,787 in pass-1), then run
+  the ECO stage for the first time, and the closing `make signoff`.
 
 ## Hand-off views
 
