@@ -136,18 +136,21 @@ minutes on one busy worker, while the others were idle. The last summary printed
    Short          47    5   22    0   16    1    2    0    0
    eolKeepOut     54    0   34    0   72    0   18    0    6
 
-The likely cause is the 9,783 hold buffers, twice pass-1's 4,787, and where they went. In 10 um bins
-of the globally routed database, the ten densest bins all lie in the port band (y below 10 um), at
-82 to 92% cell density with 123 to 248 hold buffers a bin, where pass-1's densest bins were at 85 to
-90% with 80 to 114. The port inputs have a minimum delay of 0, so their hold buffers crowd next to the
-input registers at the pins. This is read from the placement, not from the router's markers, which
-it writes only at its end.
+The cause is not established. The run has 9,783 hold buffers, twice pass-1's 4,787, and in 10 um bins
+of the globally routed database the ten densest bins all lie in the port band (y below 10 um), at 82
+to 92% cell density with 123 to 248 hold buffers a bin, where pass-1's densest bins were at 85 to 90%
+with 80 to 114. The port inputs have a minimum delay of 0, so their hold buffers crowd next to the
+input registers at the pins. A rerun of the global-route stage from the same tree with a 5 ps hold
+margin inserted 3,053 hold buffers in place of 5,266 and ended at setup -21.3 ps and hold +1.4 ps,
+but its densest port-band bin was still at 91%, so the margin at global route is not what crowds the
+band. This is read from the placement, not from the router's markers, which it writes only at its
+end.
 
 Not run
 -------
 
 The ECO stage, fill, the final database, GDS, the views, ``make signoff`` and the own checks on the
-final database. The next run should relieve the port band before detailed routing, for example with
-a lower hold margin at global route, padding or a density limit in the band, or port input delay
-cells that take more of the hold than one ``HB4xp67``. ``signoff/pending`` still holds the misses of run pass-1, whose database is the last
+final database. The next run should find where the router's last violations lie before it changes
+anything, and then relieve that region, for example the port band with padding or a density limit, or
+with port input delay cells that take more of the hold than one ``HB4xp67``. ``signoff/pending`` still holds the misses of run pass-1, whose database is the last
 one signed off, with a note of the fix now in the flow for each.

@@ -77,9 +77,9 @@ has not been made.
 - Fixes in the flow since pass-1, none signed off yet: swizzle key copies, LVT clock gates, repair on
   global-route parasitics and in a routed ECO stage, a ring clock root delay for `shift`, and the
   power grid of record grid-trial. Run pass-2 took them to detailed routing.
-- Next: relieve the port band, where pass-2's hold buffers for the port inputs raised the cell density
-  to 92% and detailed routing converged slowly (9,783 hold buffers against 4,787 in pass-1), then run
-  the ECO stage for the first time, and the closing `make signoff`.
+- Next: find where pass-2's detailed routing stuck (9,783 hold buffers against 4,787 in pass-1, and
+  up to 92% cell density in the port band) and relieve it, then run the ECO stage for the first time,
+  and the closing `make signoff`.
 
 ## Hand-off views
 
