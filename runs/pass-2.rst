@@ -128,10 +128,10 @@ Detailed route
 --------------
 
 Violations after each iteration: 61,725, 27,427, 25,934, 8,719, 5,598, 4,430, 3,439, 2,834, 2,281,
-1,639, 923, 657, 531, 438, 386, 359, 323, 323, 206, 193, 125, 110, 89, 84, 69. Pass-1 had 2,841
+1,639, 923, 657, 531, 438, 386, 359, 323, 323, 206, 193, 125, 110, 89, 84, 69, 69, 52, 52. Pass-1 had 2,841
 after its fourth iteration and ended at none after 30; this run had 5,598 after its fourth, and
 from the twelfth on each iteration took 5 to 8 minutes on one busy worker, while the others were
-idle. The run was stopped after the 24th iteration, 3 hours 20 minutes into detailed routing. The
+idle. The run was stopped after the 27th iteration, 3 hours 30 minutes into detailed routing. The
 summary after the 15th iteration::
 
    Viol/Layer     M2   V2   M3   V3   M4   V4   M5   V5   M6

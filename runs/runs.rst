@@ -16,7 +16,7 @@ route-1         global route    -49.4      -342        -48.8      3,048     n/a 
 pass-1          sign-off        -109.8     -15,750     -22.5      0         63     260.1 x 104.2
 hold-margin-20  CTS, GR halted  +2.6       0           -22.0      n/a       n/a    260.1 x 104.2
 grid-trial      IR on pass-1    n/a        n/a         n/a        n/a       n/a    260.1 x 104.2
-pass-2          detailed route  -14.7      -22.6       +8.1       0         69     260.1 x 104.2
+pass-2          detailed route  -14.7      -22.6       +8.1       0         52     260.1 x 104.2
 pass-2 GR 5 ps  global route    -21.3      -23.0       +1.4       0         n/a    260.1 x 104.2
 ==============  ==============  =========  ==========  =========  ========  =====  ==============
 
@@ -26,6 +26,6 @@ parasitics, and DRC counts the markers in the windows that the deck ran on. For 
 the tree stage's after its repair, and its global route was stopped with overflow after 31 extra
 rounds. The grid trial rebuilt only the power grid of pass-1's final database and ran sign-off's IR
 check (1.70% a rail). For pass-2 they are the flow's own at global-route parasitics after that stage's
-repair, and DRC is the router's own count after its 24th iteration. pass-2 GR 5 ps reran that
+repair, and DRC is the router's own count after its 27th iteration. pass-2 GR 5 ps reran that
 stage from the same tree with a 5 ps hold margin; its record is pass-2's. Each run has its own record, except place-3, the CI flow's placement at commit 8d7898f (slice gates
 without a reset term), whose figures are the placement step's own closing lines.

@@ -17,7 +17,7 @@ The design is **not signed off**. The last whole `signoff` run is run pass-1's, 
 (setup, hold, slew, IR drop and one DRC rule) stand in `signoff/pending` with their figures and
 causes. The flow now carries a fix for each: run pass-2 took them through global routing, with setup
 -14.7 ps and hold +8.1 ps at global-route parasitics and no overflow, but its detailed routing had
-not converged (69 violations after 24 iterations) when the run was stopped. No layout with
+not converged (52 violations after 27 iterations) when the run was stopped. No layout with
 these fixes has been extracted or signed off, and release 1.0 has not been made.
 
 ## Targets and results
@@ -43,7 +43,7 @@ a path through a macro, and the power and IR drop with 2.0 mW a macro, are estim
 | Static IR drop, 2.0 mW a macro | at most 3% a rail | 44.6% on VSS and 3.0% on VDD at sign-off; not met | pass-1, 77964d2 |
 | | | present grid over pass-1's placement: 1.70% on each rail (sign-off's IR check alone) | grid trial, 9492d24 |
 | DRC, routing | no class of error beyond a stock block's | 63 markers of M6.W.2 at the grid's via stacks, router clean; not met | pass-1, 77964d2 |
-| | | M6 pads of the present grid 0.534 um tall (limit 0.64); router at 69 violations when stopped | pass-2, 4978dbe |
+| | | M6 pads of the present grid 0.534 um tall (limit 0.64); router at 52 violations when stopped | pass-2, 4978dbe |
 | Utilization | 47% of the area left by macros and halos at the start | 47% at the floorplan; 57.5% after routing in pass-1, 60% after global route in pass-2 | pass-1, pass-2 |
 | Cells | about 52,000 planned | 57,708 at synthesis, 77,547 after global route with 9,783 hold buffers | pass-2, 4978dbe |
 | Scan chains | 16, balanced within 10% | 16 chains of 854 to 855 flops, 8 lockup latches; every chain shifts its pattern in the final netlist | pass-1, 77964d2 |
