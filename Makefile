@@ -37,7 +37,7 @@ $(BUILD_DIR)/pdn.hash: $(BUILD_DIR)/scan_replace.odb FORCE
 $(BUILD_DIR)/pins.hash: $(BUILD_DIR)/pdn.odb FORCE
 	$(call hash,$< flow/pins.tcl $(PIN_ORDER),$(PIN_KEEPOUT_UM))
 $(BUILD_DIR)/place.hash: $(BUILD_DIR)/pins.odb FORCE
-	$(call hash,$< flow/place.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(PLACE_DENSITY) $(PLACE_DONT_USE) $(TIE_HIGH) $(TIE_LOW) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT) $(MAX_FANOUT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+	$(call hash,$< flow/place.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(PLACE_DENSITY) $(PORT_BAND_UM) $(PORT_BAND_DENSITY_PCT) $(PLACE_DONT_USE) $(TIE_HIGH) $(TIE_LOW) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT) $(MAX_FANOUT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 $(BUILD_DIR)/placed.hash: $(BUILD_DIR)/place.odb FORCE
 	$(call hash,$< flow/scan.tcl $(BUILD_DIR)/synchronisers.txt,$(SCAN_CHAINS) $(SCAN_LOCKUP) $(SCAN_BUFFER) $(SCAN_FLOP))
 $(BUILD_DIR)/groute.hash: $(BUILD_DIR)/placed.odb FORCE

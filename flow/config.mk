@@ -80,6 +80,11 @@ SCAN_SYNC_MODULES = smem_sync smem_reset_sync
 
 # PLACEMENT
 PLACE_DENSITY = 0.60
+# Depth of the south port band and the most that global placement may fill it, in percent of its area
+# (a partial blockage): 60 left it a third full against a half without (placement trials on pass-2's
+# netlist), with room for the port buffers, delay cells and hold buffers that come after.
+PORT_BAND_UM = 10
+PORT_BAND_DENSITY_PCT = 60
 PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* ICG* SDFL*
 SLEW_MARGIN_PCT = 20
 CAP_MARGIN_PCT = 20

@@ -94,7 +94,19 @@ puts "wires removed from [dict size $touched] nets"
 global_route -end_incremental
 
 # DETAILED ROUTE
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+# The router can stop on a pin that it finds no access point for (DRT-1231), on nets that the repair
+# did not touch. Then every signal wire goes and the whole block is routed again from its guides.
+if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
+  puts "ECO detailed route stopped: $message"
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+  puts "wires removed from all $removed signal nets; routing again from the guides"
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+}
 check_antennas -report_file $report_dir/eco_antennas.txt
 
 global_connect

@@ -18,7 +18,18 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_wire_rc -clock -layer M5
 
 # GLOBAL PLACEMENT
+# The port band along the south edge, where 3,700 of the pins lie, later takes a buffer at every port,
+# a delay cell at most inputs and most of the hold buffers, about 10,000 cells that legalisation puts
+# next to their pins (run pass-2). Global placement therefore sees a partial blockage there, which
+# leaves it at about a third full, and the blockage goes before legalisation.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set band [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] \
+  [expr {[$core yMin] + round($::env(PORT_BAND_UM) * $dbu)}]]
+$band setMaxDensity $::env(PORT_BAND_DENSITY_PCT)
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+odb::dbBlockage_destroy $band
 
 # REPAIR
 # Synthesis leaves one tie cell for each constant, which is split up here near its loads.
