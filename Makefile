@@ -8,7 +8,7 @@ LOG_DIR = $(BUILD_DIR)/logs
 
 .EXPORT_ALL_VARIABLES:
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place groute check-floorplan check-floorplan-fails clean pictures drop-maps FORCE
+.PHONY: synth floorplan place groute check-floorplan check-floorplan-fails clean pictures drop-maps marker-map FORCE
 .PHONY: ci test model signoff-function signoff-early signoff
 .PHONY: fourstate fourstate-fails vt-share vt-share-fails scan-shift scan-shift-fails
 
@@ -251,6 +251,13 @@ drop-maps:
 	python3 flow/drop_map.py $(SIGNOFF_IR)/VDD.voltage.csv $(BUILD_DIR)/pictures/drop_VDD.png --supply 0.7 \
 	  --width-um $(word 1,$(OUTLINE_UM)) --height-um $(word 2,$(OUTLINE_UM))
 	python3 flow/drop_map.py $(SIGNOFF_IR)/VSS.voltage.csv $(BUILD_DIR)/pictures/drop_VSS.png --supply 0 \
+	  --width-um $(word 1,$(OUTLINE_UM)) --height-um $(word 2,$(OUTLINE_UM))
+
+# The detailed router's markers by location, from its report (the closing one by default).
+MARKER_REPORT ?= $(BUILD_DIR)/reports/route_drc.rpt
+marker-map:
+	@mkdir -p $(BUILD_DIR)/pictures
+	python3 flow/marker_map.py $(MARKER_REPORT) $(BUILD_DIR)/pictures/markers.png \
 	  --width-um $(word 1,$(OUTLINE_UM)) --height-um $(word 2,$(OUTLINE_UM))
 
 # VIEW CHECK
