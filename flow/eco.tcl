@@ -47,7 +47,6 @@ set before [layout_state $block]
 # REPAIR
 # Electrical repair runs again after timing repair, because hold buffers and delay cells at the port
 # inputs left 71 pins over the slew limit at global route (run pass-2).
-global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
   -max_utilization $::env(MAX_UTILIZATION_PCT) -max_buffer_percent $::env(HOLD_BUFFER_PCT) -verbose
@@ -55,57 +54,51 @@ repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN
 report_worst_slack -max
 report_worst_slack -min
 
-# Cells that the repair left alone are locked while the new and resized ones are legalised, so that
-# their wires stay valid.
+# Cells that the repair left alone are locked while the new and resized ones are legalised.
 set after [layout_state $block]
 set locked {}
+set changed 0
 foreach inst [$block getInsts] {
   set key inst:[$inst getName]
+  if {![dict exists $before $key] || [dict get $before $key] ne [dict get $after $key]} {
+    incr changed
+    continue
+  }
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {![dict exists $before $key] || [dict get $before $key] ne [dict get $after $key]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
-
-# WIRES OF CHANGED NETS
-# A net whose pins changed or moved is routed afresh, so its old wires go.
 set after [layout_state $block]
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set key inst:[$inst getName]
-  if {[dict exists $before $key] && [dict get $before $key] eq [dict get $after $key]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
+set nets_changed 0
 foreach net [$block getNets] {
   set key net:[$net getName]
-  if {[dict exists $before $key] && [dict get $before $key] eq [dict get $after $key]} continue
-  if {![$net isSpecial]} { dict set touched [$net getName] $net }
+  if {![dict exists $before $key] || [dict get $before $key] ne [dict get $after $key]} { incr nets_changed }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "wires removed from [dict size $touched] nets"
-global_route -end_incremental
+puts "ECO: $changed instances new, resized or moved, $nets_changed nets with new pins"
 
-# DETAILED ROUTE
-# The router can stop on a pin that it finds no access point for (DRT-1231), on nets that the repair
-# did not touch. Then every signal wire goes and the whole block is routed again from its guides.
-if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
-  puts "ECO detailed route stopped: $message"
+# ROUTING
+# With nothing changed the routed layout stands. Otherwise the whole block is routed again: with only
+# the changed nets' wires removed, the router stopped on a pin of an untouched net that it found no
+# access point for (DRT-1231, trial on pass-1's routed database), and removing each such net in turn
+# costs a start of the router each. Global routing takes the same layers and reserves as its stage.
+if {$changed > 0 || $nets_changed > 0} {
+  foreach {layer reserve} $::env(LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $reserve
+  }
+  global_route -verbose
   set removed 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr removed
   }
-  puts "wires removed from all $removed signal nets; routing again from the guides"
+  puts "wires removed from all $removed signal nets"
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+} else {
+  puts "ECO: the repair changed nothing, so the routed layout stands"
 }
 check_antennas -report_file $report_dir/eco_antennas.txt
 
