@@ -82,13 +82,11 @@ puts "ECO: $changed instances new, resized or moved, $nets_changed nets with new
 # ROUTING
 # With nothing changed the routed layout stands. Otherwise the whole block is routed again: with only
 # the changed nets' wires removed, the router stopped on a pin of an untouched net that it found no
-# access point for (DRT-1231, trial on pass-1's routed database), and removing each such net in turn
-# costs a start of the router each. Global routing takes the same layers and reserves as its stage.
+# access point for (DRT-1231), and removing each such net in turn costs a start of the router each.
+# The wires go first, since global routing routes only the nets that have none (record eco-trial).
+# It takes the same layers and reserves as its stage, and hands any overflow that it leaves to the
+# detailed router, whose markers sign-off judges.
 if {$changed > 0 || $nets_changed > 0} {
-  foreach {layer reserve} $::env(LAYER_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layer $reserve
-  }
-  global_route -verbose
   set removed 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -96,6 +94,10 @@ if {$changed > 0 || $nets_changed > 0} {
     incr removed
   }
   puts "wires removed from all $removed signal nets"
+  foreach {layer reserve} $::env(LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $reserve
+  }
+  global_route -verbose -allow_congestion
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 } else {
   puts "ECO: the repair changed nothing, so the routed layout stands"
