@@ -20,6 +20,10 @@ SETUP_MARGIN_PS = 0
 # again on its own parasitics with 10 ps.
 HOLD_MARGIN_PS = 5
 ROUTE_HOLD_MARGIN_PS = 10
+# Repair at global route aims below the slew limit and beyond the setup target by what extraction
+# added in run pass-3 (slews up to 1.5 times, setup 52 ps).
+ROUTE_SLEW_MARGIN_PCT = 40
+ROUTE_SETUP_MARGIN_PS = 25
 ECO_HOLD_MARGIN_PS = 5
 RING_CLOCK_MATCH_PS = 10
 INPUT_DELAY_CELL = HB4xp67_ASAP7_75t_L
@@ -56,7 +60,7 @@ views: $(VIEW_FILES)
 $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/placed.odb FORCE
 	$(call hash,$< flow/cts.tcl flow/scan_reorder.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_GATE_FANOUT) $(CTS_REGISTER_GROUP) $(CTS_REGISTER_SPAN_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(RING_CLOCK_MATCH_PS) $(INPUT_DELAY_CELL) $(HOLD_CELLS) $(HOLD_BUFFER_PCT) $(MAX_UTILIZATION_PCT) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT) $(PLACE_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 $(BUILD_DIR)/route_global.hash: $(BUILD_DIR)/cts.odb FORCE
-	$(call hash,$< flow/route.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYER_ADJUSTMENT) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT) $(SETUP_MARGIN_PS) $(ROUTE_HOLD_MARGIN_PS) $(MAX_UTILIZATION_PCT) $(HOLD_BUFFER_PCT) $(PLACE_DONT_USE) $(HOLD_CELLS))
+	$(call hash,$< flow/route.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYER_ADJUSTMENT) $(ROUTE_SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT) $(ROUTE_SETUP_MARGIN_PS) $(ROUTE_HOLD_MARGIN_PS) $(MAX_UTILIZATION_PCT) $(HOLD_BUFFER_PCT) $(PLACE_DONT_USE) $(HOLD_CELLS))
 $(BUILD_DIR)/route.hash: $(BUILD_DIR)/route_global.odb FORCE
 	$(call hash,$< flow/detail_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_THREADS))
 $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.odb FORCE

@@ -28,15 +28,19 @@ set_input_delay {*}[at_mean_arrival clk] -max 400 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_dont_use $::env(PLACE_DONT_USE)
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+# Extraction read slews up to 1.5 times those of global routing on the same nets (333 pins over the
+# limit after routing against 2 at global route, run pass-3), and setup 52 ps worse, so this repair
+# leaves margins for both. The delay cells serve hold repair alone: as wire repeaters they took 209 ps
+# a stage (the ECO of run pass-3).
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) \
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -setup -hold -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) \
   -max_utilization $::env(MAX_UTILIZATION_PCT) -max_buffer_percent $::env(HOLD_BUFFER_PCT) -verbose
 global_route -start_incremental
 detailed_placement
