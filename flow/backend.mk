@@ -24,7 +24,10 @@ ROUTE_HOLD_MARGIN_PS = 10
 # added in run pass-3 (slews up to 1.5 times, setup 52 ps).
 ROUTE_SLEW_MARGIN_PCT = 40
 ROUTE_SETUP_MARGIN_PS = 25
-ECO_HOLD_MARGIN_PS = 5
+# The ECO swaps thresholds in at most this many rounds for each of setup and hold, and slows a cell
+# for hold only where its setup slack keeps this much.
+ECO_SWAP_ROUNDS = 16
+ECO_HOLD_SETUP_RESERVE_PS = 30
 RING_CLOCK_MATCH_PS = 10
 INPUT_DELAY_CELL = HB4xp67_ASAP7_75t_L
 HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
@@ -64,7 +67,7 @@ $(BUILD_DIR)/route_global.hash: $(BUILD_DIR)/cts.odb FORCE
 $(BUILD_DIR)/route.hash: $(BUILD_DIR)/route_global.odb FORCE
 	$(call hash,$< flow/detail_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_THREADS))
 $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.odb FORCE
-	$(call hash,$< flow/eco.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT) $(MAX_UTILIZATION_PCT) $(HOLD_BUFFER_PCT) $(PLACE_DONT_USE) $(HOLD_CELLS) $(RCX_RULES) $(ROUTE_THREADS))
+	$(call hash,$< flow/eco.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(ECO_SWAP_ROUNDS) $(ECO_HOLD_SETUP_RESERVE_PS) $(RCX_RULES) $(ROUTE_THREADS))
 $(BUILD_DIR)/finish.hash: $(FINISH_INPUT) FORCE
 	$(call hash,$< flow/finish.tcl,$(FILL_CELLS) $(GDS_FILES) $(GDS_ALLOW_EMPTY))
 $(BUILD_DIR)/views.hash: $(BUILD_DIR)/final.odb FORCE

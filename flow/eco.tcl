@@ -12,105 +12,95 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -max 400 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-set_dont_use $::env(PLACE_DONT_USE)
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # PARASITICS
 # The routed layout is extracted and read at both corners. In run pass-1 this extraction gave the
 # same worst setup slack as sign-off's.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_DIR)/eco_before.spef
-foreach corner {slow fast} { read_spef -corner $corner $::env(BUILD_DIR)/eco_before.spef }
+write_spef $::env(BUILD_DIR)/eco.spef
+foreach corner {slow fast} { read_spef -corner $corner $::env(BUILD_DIR)/eco.spef }
 report_worst_slack -max
 report_tns
 report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_before.txt
 
-# Instances and connections before the edits, to find the nets that change.
-proc layout_state {block} {
-  set state [dict create]
-  foreach inst [$block getInsts] {
-    dict set state inst:[$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  foreach net [$block getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
-    dict set state net:[$net getName] [lsort $pins]
-  }
-  return $state
+# THRESHOLD SWAPS
+# The ECO changes only the threshold of cells on failing paths. The kit's LVT, RVT and SLVT cells of
+# one function and size share their outline and pins, so every wire stays valid and nothing is routed
+# again. Routing again after buffers and resizing moved setup from -52.6 to -177.2 ps, since the
+# repair had timed its new nets without wires and used delay cells as repeaters (record eco-trial).
+# Setup takes the next faster threshold on the cells of each failing path, hold the next slower one on
+# cells whose setup slack can spare it. Both are capped in rounds.
+proc threshold_twin {inst order} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base vt]} { return "" }
+  set next [dict get $order $vt]
+  if {$next eq $vt} { return "" }
+  return [[ord::get_db] findMaster $base$next]
 }
-set before [layout_state $block]
-
-# REPAIR
-# Electrical repair runs again after timing repair, because hold buffers and delay cells at the port
-# inputs left 71 pins over the slew limit at global route (run pass-2).
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN_PS) -hold_margin $::env(ECO_HOLD_MARGIN_PS) \
-  -max_utilization $::env(MAX_UTILIZATION_PCT) -max_buffer_percent $::env(HOLD_BUFFER_PCT) -verbose
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
-report_worst_slack -max
-report_worst_slack -min
-
-# Cells that the repair left alone are locked while the new and resized ones are legalised.
-set after [layout_state $block]
-set locked {}
-set changed 0
-foreach inst [$block getInsts] {
-  set key inst:[$inst getName]
-  if {![dict exists $before $key] || [dict get $before $key] ne [dict get $after $key]} {
-    incr changed
-    continue
+proc path_instances {path_end} {
+  set insts {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[lsearch -exact $insts $inst] < 0} { lappend insts $inst }
   }
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+  return $insts
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-set after [layout_state $block]
-set nets_changed 0
-foreach net [$block getNets] {
-  set key net:[$net getName]
-  if {![dict exists $before $key] || [dict get $before $key] ne [dict get $after $key]} { incr nets_changed }
-}
-puts "ECO: $changed instances new, resized or moved, $nets_changed nets with new pins"
-
-# ROUTING
-# With nothing changed the routed layout stands. Otherwise the whole block is routed again: with only
-# the changed nets' wires removed, the router stopped on a pin of an untouched net that it found no
-# access point for (DRT-1231), and removing each such net in turn costs a start of the router each.
-# The wires go first, since global routing routes only the nets that have none (record eco-trial).
-# It takes the same layers and reserves as its stage, and hands any overflow that it leaves to the
-# detailed router, whose markers sign-off judges.
-if {$changed > 0 || $nets_changed > 0} {
-  set removed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr removed
+proc pin_slack {inst kind} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [sta::sta_to_db_pin $iterm]]
+    set slack [get_property $pin slack_$kind]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
   }
-  puts "wires removed from all $removed signal nets"
-  foreach {layer reserve} $::env(LAYER_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layer $reserve
-  }
-  global_route -verbose -allow_congestion
-  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-} else {
-  puts "ECO: the repair changed nothing, so the routed layout stands"
+  return $worst
 }
-check_antennas -report_file $report_dir/eco_antennas.txt
-
-global_connect
-check_placement -verbose
+set swaps {setup 0 hold 0}
+set swapped_masters [dict create]
+for {set round 0} {$round < $::env(ECO_SWAP_ROUNDS)} {incr round} {
+  set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+  if {![llength $ends]} break
+  set changed 0
+  foreach path_end $ends {
+    foreach inst [path_instances $path_end] {
+      if {[$inst isFixed] || [dict exists $swapped_masters [$inst getName]]} continue
+      set twin [threshold_twin $inst [dict create R L L SL SL SL]]
+      if {$twin eq "" || $twin eq "NULL"} continue
+      dict set swapped_masters [$inst getName] [[$inst getMaster] getName]
+      $inst swapMaster $twin
+      incr changed
+    }
+  }
+  dict incr swaps setup $changed
+  puts "ECO setup round $round: [llength $ends] failing endpoints, $changed cells to a faster threshold"
+  if {!$changed} break
+}
+for {set round 0} {$round < $::env(ECO_SWAP_ROUNDS)} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+  if {![llength $ends]} break
+  set changed 0
+  foreach path_end $ends {
+    foreach inst [path_instances $path_end] {
+      if {[$inst isFixed] || [[$inst getMaster] isSequential]} continue
+      if {[pin_slack $inst max] < $::env(ECO_HOLD_SETUP_RESERVE_PS)} continue
+      set twin [threshold_twin $inst [dict create SL L L R R R]]
+      if {$twin eq "" || $twin eq "NULL"} continue
+      $inst swapMaster $twin
+      incr changed
+    }
+  }
+  dict incr swaps hold $changed
+  puts "ECO hold round $round: [llength $ends] failing endpoints, $changed cells to a slower threshold"
+  if {!$changed} break
+}
+puts "ECO: [dict get $swaps setup] threshold swaps for setup, [dict get $swaps hold] for hold; no cell moved or added"
 
 # REPORTS
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_DIR)/eco_after.spef
-foreach corner {slow fast} { read_spef -corner $corner $::env(BUILD_DIR)/eco_after.spef }
 report_design_area
 report_worst_slack -max
 report_tns
