@@ -18,6 +18,9 @@ hold-margin-20  CTS, GR halted  +2.6       0           -22.0      n/a       n/a 
 grid-trial      IR on pass-1    n/a        n/a         n/a        n/a       n/a    260.1 x 104.2
 pass-2          detailed route  -14.7      -22.6       +8.1       0         52     260.1 x 104.2
 pass-2 GR 5 ps  global route    -21.3      -23.0       +1.4       0         n/a    260.1 x 104.2
+pass-2 route    5 DR rounds     n/a        n/a         n/a        0         5,598  260.1 x 104.2
+eco-trial       ECO, pass-1     -51.2      n/a         +5.0       n/a       n/a    260.1 x 104.2
+pass-3          ECO             -177.2     -6,374.8    -23.1      0         0      260.1 x 104.2
 ==============  ==============  =========  ==========  =========  ========  =====  ==============
 
 WNS, TNS and hold are read on the placed database for the trial runs, and after the tree's setup
@@ -27,5 +30,10 @@ the tree stage's after its repair, and its global route was stopped with overflo
 rounds. The grid trial rebuilt only the power grid of pass-1's final database and ran sign-off's IR
 check (1.70% a rail). For pass-2 they are the flow's own at global-route parasitics after that stage's
 repair, and DRC is the router's own count after its 27th iteration. pass-2 GR 5 ps reran that
-stage from the same tree with a 5 ps hold margin; its record is pass-2's. Each run has its own record, except place-3, the CI flow's placement at commit 8d7898f (slice gates
+stage from the same tree with a 5 ps hold margin; its record is pass-2's. pass-2 route ran detailed
+routing on pass-2's global route for five iterations to read where the markers lie (record
+pass-2-route). eco-trial gives the ECO stage's repair estimate on pass-1's routed layout, before its
+routing trials failed. For pass-3 the figures are the ECO stage's extraction after it routed the block
+again; before the ECO, extraction read setup -52.6 ps, TNS -626.1 ps and hold +3.0 ps, and DRC is the
+router's count. Each run has its own record, except place-3, the CI flow's placement at commit 8d7898f (slice gates
 without a reset term), whose figures are the placement step's own closing lines.
