@@ -184,7 +184,11 @@ Bands, from north to south:
   counters and the repeaters, about 1,000 um2 of cells in 3,370 um2. Its wires use M4 and M6 over the
   whole height south of the macros.
 * Port band, y = 0 to 12 um: the input and output registers at their pins, about 4,100 flops and
-  1,700 um2 of cells in 2,889 um2, all on one clock trunk.
+  1,700 um2 of cells in 2,889 um2, all on one clock trunk. Global placement fills its lowest 10 um to
+  at most 60% (a partial blockage), because the port buffers, the input delay cells and most hold
+  buffers come after it and are legalised next to their pins. Without it the lowest 10 um ended 78%
+  full after global routing, up to 97% in a 5 um bin, and detailed routing left 94% of its markers
+  there (run pass-2); with it, 55% and 80% (run pass-3).
 
 The south edge carries 3,700 pins on M5 and M7, ordered by the rule in Hatfield-SMEM interface.
 
