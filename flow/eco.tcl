@@ -60,7 +60,7 @@ proc pin_slack {inst kind} {
   }
   return $worst
 }
-set swaps {setup 0 hold 0}
+set swaps {setup 0 hold 0 slew 0}
 set swapped_masters [dict create]
 for {set round 0} {$round < $::env(ECO_SWAP_ROUNDS)} {incr round} {
   set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
@@ -98,7 +98,44 @@ for {set round 0} {$round < $::env(ECO_SWAP_ROUNDS)} {incr round} {
   puts "ECO hold round $round: [llength $ends] failing endpoints, $changed cells to a slower threshold"
   if {!$changed} break
 }
-puts "ECO: [dict get $swaps setup] threshold swaps for setup, [dict get $swaps hold] for hold; no cell moved or added"
+# A pin over the slew limit gets its net's driver at the next faster threshold, whose stronger drive
+# comes in the same outline. The pins are read from OpenSTA's report, whose names lack the database's
+# escapes, and a line that names no instance stops the stage.
+proc slew_violators {file} {
+  report_check_types -max_slew -violators > $file
+  set pins {}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> inst pin]} continue
+    lappend pins [list [string map {[ \\[ ] \\]} $inst] $pin]
+  }
+  close $handle
+  return $pins
+}
+for {set round 0} {$round < $::env(ECO_SWAP_ROUNDS)} {incr round} {
+  set pins [slew_violators $report_dir/eco_slew_round.txt]
+  if {![llength $pins]} break
+  set changed 0
+  foreach pin $pins {
+    lassign $pin name term
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "ECO: slew report names $name, which the database lacks" }
+    set net [[$inst findITerm $term] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set twin [threshold_twin $driver [dict create R L L SL SL SL]]
+      if {$twin eq "" || $twin eq "NULL"} continue
+      $driver swapMaster $twin
+      incr changed
+    }
+  }
+  dict incr swaps slew $changed
+  puts "ECO slew round $round: [llength $pins] pins over the limit, $changed drivers to a faster threshold"
+  if {!$changed} break
+}
+puts "ECO: [dict get $swaps setup] threshold swaps for setup, [dict get $swaps hold] for hold,\
+  [dict get $swaps slew] for slew; no cell moved or added"
 
 # REPORTS
 report_design_area
