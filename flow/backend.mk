@@ -67,7 +67,7 @@ $(BUILD_DIR)/route_global.hash: $(BUILD_DIR)/cts.odb FORCE
 $(BUILD_DIR)/route.hash: $(BUILD_DIR)/route_global.odb FORCE
 	$(call hash,$< flow/detail_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_THREADS))
 $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.odb FORCE
-	$(call hash,$< flow/eco.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(ECO_SWAP_ROUNDS) $(ECO_HOLD_SETUP_RESERVE_PS) $(RCX_RULES) $(ROUTE_THREADS))
+	$(call hash,$< flow/extract.tcl flow/eco.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(ECO_SWAP_ROUNDS) $(ECO_HOLD_SETUP_RESERVE_PS) $(RCX_RULES) $(ROUTE_THREADS))
 $(BUILD_DIR)/finish.hash: $(FINISH_INPUT) FORCE
 	$(call hash,$< flow/finish.tcl,$(FILL_CELLS) $(GDS_FILES) $(GDS_ALLOW_EMPTY))
 $(BUILD_DIR)/views.hash: $(BUILD_DIR)/final.odb FORCE
@@ -85,6 +85,8 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.hash
 	$(OPENROAD) -log $(LOG_DIR)/route.log flow/detail_route.tcl > $(LOG_DIR)/route.out
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
+	EXTRACT_DB=$(BUILD_DIR)/route.odb EXTRACT_SPEF=$(BUILD_DIR)/eco.spef \
+	  $(OPENROAD) -log $(LOG_DIR)/eco_extract.log flow/extract.tcl > $(LOG_DIR)/eco_extract.out
 	$(OPENROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl > $(LOG_DIR)/eco.out
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.hash

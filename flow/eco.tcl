@@ -14,11 +14,8 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 # PARASITICS
-# The routed layout is extracted and read at both corners. In run pass-1 this extraction gave the
-# same worst setup slack as sign-off's.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_DIR)/eco.spef
+# The routed layout's extraction (flow/extract.tcl, a session of its own) is read at both corners. In
+# run pass-1 this extraction gave the same worst setup slack as sign-off's.
 foreach corner {slow fast} { read_spef -corner $corner $::env(BUILD_DIR)/eco.spef }
 report_worst_slack -max
 report_tns
