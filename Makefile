@@ -169,9 +169,11 @@ scan-shift:
 	cat $(SCAN_DIR)/smem.log; \
 	test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/smem.log
 
-# Chain 6 with the SI pin behind its first lockup latch left open must fail on that chain.
+# Chain 6 with the SI pin behind its first lockup latch left open must fail on that chain. The comma
+# of sed's address range would end the argument of call, so it comes from a variable.
+comma := ,
 scan-shift-fails:
-	$(call scan_build,broken,sed '0,/\.SI(scan_lockup_6_[0-9]*_q)/s//.SI()/' $(SCAN_DIR)/smem.v > $(SCAN_DIR)/broken.v)
+	$(call scan_build,broken,sed '0$(comma)/\.SI(scan_lockup_6_[0-9]*_q)/s//.SI()/' $(SCAN_DIR)/smem.v > $(SCAN_DIR)/broken.v)
 	@test $$(diff $(SCAN_DIR)/smem.v $(SCAN_DIR)/broken.v | grep -c '^<') -eq 1 \
 	  || { echo "scan-shift-fails: the patch did not open exactly one SI pin"; exit 1; }
 	@if vvp -n $(SCAN_DIR)/broken.vvp +chains=$(SCAN_REPORT) > $(SCAN_DIR)/broken.log 2>&1; then \
