@@ -328,6 +328,7 @@ check-views-fails: $(VIEW_CHECK_DIR)/flat_SS.log $(VIEW_CHECK_DIR)/abstract.log
 # database and the views' parasitics, the port figures of the view check's flat timing, the scan
 # chains, the supply pins of the LEF, and power and IR drop of the last sign-off run.
 .PHONY: integration-figures
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 integration-figures: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/reports/integration_$(corner).txt) \
   $(VIEW_CHECK_DIR)/flat_SS.log $(VIEW_CHECK_DIR)/flat_FF.log
 	tclsh flow/integration_table.tcl

@@ -5,7 +5,7 @@ The plan was reviewed twice by reading, against the requirements, before the RTL
 finding below names the case that fails, its severity, the fix now in the specification (or why there
 is none), and the testbench run or flow run that covers it. The result column says what that run
 showed, and is "not run" until it has been run. Bench results are from the ten testbench runs, and flow results
-from run trial-1, its rerun, run pass-1 and run pass-2.
+from run trial-1, its rerun, runs pass-1 to pass-4 and the records of those runs.
 
 First review
 ------------
@@ -152,8 +152,8 @@ Budgets
        registers only.
      - placed timing at SS with OCV (trial run record); sign-off slack
      - open: -61 ps after placement; the store loop is among the setup misses of -110 ps in run
-       pass-1. In run pass-2, with LVT clock gates and repair on global-route parasitics, the loop's
-       endpoints are within 2 ps at global route (store entry gates -1.7 ps); not yet signed off
+       pass-1. In the closing run pass-4 it is the one setup miss left at sign-off: -6.0 ps at one
+       store entry gate's enable, with every cell on the path SLVT (signoff/pending)
    * - B2
      - A whole sector a cycle needs about 2,570 wires at the middle against about 2,025 tracks.
      - serious
@@ -263,8 +263,9 @@ placed, after both reviews.
      - serious
      - The load only opens the clock gate of a loaded copy of the request and sets a select flag.
      - placed timing at SS with OCV; sign-off slack
-     - open: -61 ps after placement, -95 ps on the entry gates at sign-off in run pass-1, -1.7 ps at
-       global route after repair in run pass-2; not yet signed off
+     - open: -61 ps after placement, -95 ps on the entry gates at sign-off in run pass-1, -6.0 ps at
+       one entry gate at sign-off in run pass-4, after LVT gates, repair at global route with 25 ps of
+       margin and the ECO's threshold swaps (signoff/pending)
    * - D4
      - A read due in the first cycle of a core reset still loads its row while ``rd_valid`` is low.
      - minor
@@ -299,8 +300,7 @@ placed, after both reviews.
      - The pattern key is decoded at the pins and registered once for each pair, as is the phase, and
        pair i's muxes read copy i. Latency is unchanged.
      - bench (all ten runs); sign-off slack
-     - open: the worst path to a hold register is -14.7 ps at global-route parasitics after repair in
-       run pass-2 (-109.8 ps at sign-off in pass-1); not yet signed off
+     - pass: no return swizzle path misses setup at sign-off in run pass-4 (-109.8 ps in pass-1)
    * - D8
      - In ``shift`` both clocks run from one source, and the ring slave's crossing registers were
        timed between a ring tree of about 110 ps and a core tree of about 230 ps at the fast corner.
@@ -310,5 +310,16 @@ placed, after both reviews.
      - The ring clock gets ``BUFx12`` stages at its root until its mean arrival is within 10 ps of the
        core clock's, and the crossings keep their hold checks in ``func``, so the flow repairs them.
      - sign-off slack in ``shift`` at SS and FF
-     - open: seven stages brought the ring clock's mean to 331 ps against 327 ps (slow corner), and
-       hold was +8.1 ps at global route in run pass-2; not yet signed off
+     - pass: seven stages bring the ring clock's mean to 329 ps against 329 ps (slow corner), and
+       sign-off finds no hold miss in ``shift`` at any corner in run pass-4
+   * - D9
+     - The south port band took a buffer at every port, a delay cell at most inputs and most hold
+       buffers after global placement, about 10,000 cells legalised next to their pins. It ended 78%
+       full and up to 97% in a 5 um bin, and detailed routing left 94% of its markers there and had
+       not converged after 3 h 30 min (runs pass-2, pass-2-route).
+     - serious
+     - Global placement sees a partial blockage that fills the lowest 10 um to at most 60%, removed
+       before legalisation. The plan's floorplan section states it.
+     - detailed routing; sign-off routing and drc
+     - pass: 55% full and 80% at most after global routing, and detailed routing clean after nine
+       iterations in 33 minutes (run pass-4)

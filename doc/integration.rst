@@ -4,13 +4,12 @@ Hatfield-SMEM integration
 ``smem`` is the shared memory of one shader core: 16 KB in 16 ``fakeregfile_128x64`` macros, written
 by two copy return ports and a store port and read a row a cycle by the load pipeline, with a
 register-ring slave for its weights and counters. It is one flat ASAP7 block of 260.064 x 104.220 um,
-and the chip places 24 copies of it. The block is not signed off. Its misses stand in section Known
-misses and open items.
+and the chip places 24 copies of it. Release 1.0 is not signed off: one setup endpoint misses by
+6.0 ps (section Known misses and open items).
 
-Every figure here is from run pass-1, the first full pass of the frozen RTL to GDS and sign-off,
-except the drop of the present grid (record grid-trial), and
-is printed by ``make integration-figures`` unless another command is named. They are to be replaced
-by those of the closing run. Figures that rest on the macro's typical-only view are estimates.
+Every figure here is from run pass-4, the closing run of release 1.0, and is printed by ``make
+integration-figures`` from its views, its view check and its sign-off run, unless another command is
+named. Figures that rest on the macro's typical-only view are estimates.
 
 Views
 -----
@@ -108,29 +107,24 @@ Supplies
 * Vertical M9 straps, ``PDN_M9_WIDTH_UM`` (1.6 um) wide, a ``VDD`` and a ``VSS`` strap every
   ``PDN_M9_PITCH_UM`` (10.8 um), spread evenly. M4 and M6 carry no power.
 
-The views of run pass-1 were built with the earlier grid, which had 12 M9 straps a net, 21.6 um apart
-(``VSS`` from x = 2.28 um, ``VDD`` from 5.48 um), and M8 straps of 1.6 um. The present grid has
-twice as many M9 straps, and its views have not been built yet.
-
-The parent must connect both nets on all 24 straps of every copy, with M9 straps of its own that run
+The parent must connect each net on all 24 of its straps in every copy, with M9 straps of its own that run
 over the block's straps, or from bumps above them. The pins stop 1.07 um short of the north and south
 die edges, so a parent strap that ends at the block's edge does not reach them.
 
 The specification's limit for static IR drop is 3% a rail, and the levels of the hierarchy share it,
-since their drops add. Sign-off feeds the block ideally at its 24 strap shapes, so its figure is the
+since their drops add. Sign-off feeds the block ideally at the 24 strap shapes of each net, so its figure is the
 block's own share, with each macro taken as 2.0 mW (an estimate).
 
-==== ========================== ============================================== =====================
-Rail Drop in the block, pass-1  Where                                          Present grid (trial)
-==== ========================== ============================================== =====================
-VDD  3.0049% (21 mV)            ``clk_macro_15_buffer``, (154.062, 66.69) um   1.70% (11.9 mV)
-VSS  44.56% (312 mV)            ``clk_macro_5_buffer``, (233.82, 67.5) um      1.70% (11.9 mV)
-==== ========================== ============================================== =====================
+==== ============================= ========================================================
+Rail Drop in the block           Where
+==== ============================= ========================================================
+VDD  1.5057% (10.5 mV)             ``clkbuf_1_1__f_clk_registers_6``, (54.216, 3.51) um
+VSS  1.5624% (10.9 mV)             ``_48158_``, (1.62, 38.88) um
+==== ============================= ========================================================
 
-Pass-1's figures are an open miss (``smem:ir`` in ``signoff/pending``): the M5 straps of that grid
-did not reach the top row below the macros. The present grid was built over pass-1's placement and
-checked with sign-off's IR check alone (record grid-trial), which gave 1.70% on each rail, so the
-block would leave the parent about 1.3% of the budget. That figure is not from a signed-off layout.
+The block uses about half of the budget, which leaves the parent about 1.4% a rail. In run pass-1
+the M5 straps of an earlier grid did not reach the top row below the macros, and ``VSS`` dropped
+44.56% there (record grid-trial).
 
 Clocks and port budgets
 -----------------------
@@ -144,17 +138,18 @@ database with its extracted parasitics. Clock gates and macros are left out.
 ============ ====== ========= ========== ========= ==========
 Clock        Corner Mean (ps) Least (ps) Most (ps) Registers
 ============ ====== ========= ========== ========= ==========
-``clk``      SS     393.0     338.4      427.7     13,450
-``clk``      TT     290.4     250.7      321.2     13,450
-``clk``      FF     232.7     200.5      260.4     13,450
-``ring_clk`` SS     182.9     168.6      194.6     238
-``ring_clk`` TT     131.8     120.5      141.1     238
-``ring_clk`` FF     103.3     93.8       111.8     238
+``clk``      SS     350.7     314.4      377.8     13,455
+``clk``      TT     259.4     231.3      282.8     13,455
+``clk``      FF     208.1     184.5      230.0     13,455
+``ring_clk`` SS     335.5     324.2      347.3     239
+``ring_clk`` TT     246.0     237.2      255.6     239
+``ring_clk`` FF     196.5     189.2      205.2     239
 ============ ====== ========= ========== ========= ==========
 
 The port budgets count from the mean, and the parent balances its own clock against it: a parent
 register whose clock arrives at the block's mean has the whole outside budget for its path to the
-pin. Sign-off's own mean arrival agrees (393.0, 290.4 and 232.7 ps for ``clk``).
+pin. Sign-off's own mean arrival agrees (350.7, 259.4 and 208.1 ps for ``clk``). The ring clock's
+root delay brings its mean within 15 ps of the core clock's at every corner, for ``shift``.
 
 ========================================= ======== ======== ===============================
 Ports                                     Outside  Minimum  Clock
@@ -194,8 +189,7 @@ final netlist with its SPEF and the standalone SDC. Every setup and hold time an
 shortest clock-to-output of every pin must agree within 3 ps. At the inputs the two agree within
 0.01 ps. At the outputs the model writer's tables lie up to 1.9 ps below the flat block at the 3 fF
 load (on the ring outputs at FF), so the model is that much optimistic for setup and pessimistic for
-hold there. 3 ps leaves room for that and is smaller than the 5 ps hold margin of the block's
-own repair.
+hold there. 3 ps leaves room for that.
 
 The worst pin of each interface, against the rising edge at the block's clock pin (a negative setup
 time means that the data may arrive after the edge, since the registers are clocked later):
@@ -203,22 +197,22 @@ time means that the data may arrive after the edge, since the registers are cloc
 ============ ==== ================================= =================================
 Interface    Dir  Setup or longest output, SS (ps)  Hold or shortest output, FF (ps)
 ============ ==== ================================= =================================
-``ret0``     in   159.0 (``ret0_valid``)            203.1 (``ret0_valid``)
-``ret0``     out  732.7 (``ret0_ready``)            291.6 (``ret0_ready``)
-``ret1``     in   145.0 (``ret1_valid``)            201.3 (``ret1_data[400]``)
-``ret1``     out  732.9 (``ret1_ready``)            288.2 (``ret1_ready``)
-``cpl0``     out  739.7 (``cpl0_valid``)            264.2 (``cpl0_tag[6]``)
-``cpl1``     out  736.1 (``cpl1_valid``)            260.7 (``cpl1_tag[7]``)
-``st``       in   84.6 (``st_valid``)               205.4 (``st_data[175]``)
-``st``       out  773.6 (``st_ready``)              289.6 (``st_done``)
-``rd``       in   -93.6 (``rd_en[0]``)              206.4 (``rd_en[9]``)
-``rd``       out  856.6 (``rd_ready``)              244.6 (``rd_data[227]``)
-``ring_in``  in   457.5 (``ring_in_packet[47]``)    82.7 (``ring_in_packet[5]``)
-``ring_in``  out  424.1 (``ring_in_ready``)         180.1 (``ring_in_ready``)
-``ring_out`` in   140.9 (``ring_out_ready``)        75.9 (``ring_out_ready``)
-``ring_out`` out  418.1 (``ring_out_packet[13]``)   147.7 (``ring_out_packet[5]``)
-``scan``     in   -198.9 (``scan_in[4]``)           209.8 (``scan_in[7]``)
-``scan``     out  545.3 (``scan_out[9]``)           251.0 (``scan_out[13]``)
+``ret0``     in   156.9 (``ret0_valid``)            171.6 (``ret0_mask[14]``)
+``ret0``     out  676.6 (``ret0_ready``)            274.2 (``ret0_ready``)
+``ret1``     in   128.8 (``ret1_valid``)            176.1 (``ret1_data[553]``)
+``ret1``     out  869.0 (``ret1_ready``)            264.0 (``ret1_ready``)
+``cpl0``     out  730.6 (``cpl0_valid``)            236.8 (``cpl0_tag[0]``)
+``cpl1``     out  733.5 (``cpl1_valid``)            237.5 (``cpl1_tag[5]``)
+``st``       in   63.9 (``st_valid``)               173.2 (``st_data[100]``)
+``st``       out  729.4 (``st_done``)               257.4 (``st_done``)
+``rd``       in   -84.8 (``rd_en[11]``)             172.6 (``rd_row[77]``)
+``rd``       out  835.6 (``rd_valid[9]``)           224.2 (``rd_data[107]``)
+``ring_in``  in   299.8 (``ring_in_packet[43]``)    160.5 (``ring_in_packet[47]``)
+``ring_in``  out  567.8 (``ring_in_ready``)         258.8 (``ring_in_ready``)
+``ring_out`` in   -39.7 (``ring_out_ready``)        155.6 (``ring_out_ready``)
+``ring_out`` out  595.8 (``ring_out_packet[15]``)   232.9 (``ring_out_packet[4]``)
+``scan``     in   -146.5 (``scan_in[8]``)           177.7 (``scan_in[6]``)
+``scan``     out  492.0 (``scan_out[9]``)           227.4 (``scan_out[2]``)
 ============ ==== ================================= =================================
 
 No port path passes through a macro, so none of these figures rests on the macro's typical view.
@@ -250,60 +244,54 @@ Each ready rises at the earliest one cycle after its internal reset releases, an
 first cycle in which ready is high is taken normally.
 
 The resets have no arcs in the boundary model. Inside the block they reach only the clear pins of
-their synchronisers, bounded by 1,000 ps from the pin. The longest path is 58.4 ps for ``rst_n`` and
-50.4 ps for ``ring_rst_n`` at SS (31.5 and 26.3 ps at FF). The parent times its reset nets as
+their synchronisers, bounded by 1,000 ps from the pin. The longest path is 55.4 ps for ``rst_n`` and
+45.5 ps for ``ring_rst_n`` at SS (29.9 and 23.8 ps at FF). The parent times its reset nets as
 asynchronous.
 
 Scan
 ----
 
 * 16 chains from ``scan_in[k]`` to ``scan_out[k]``, with chain k's ports over the k-th sixteenth of
-  the north edge. The chains hold 854 to 855 flops each, and 8 ``DLLx1`` lockup latches sit at the
-  changes of clock domain.
+  the north edge. The chains hold 855 flops each, and 10 ``DLLx1`` lockup latches sit at the
+  changes of clock domain, two in each of chains 5 to 9.
 * Shifting runs at up to 100 MHz on both clocks with ``scan_en`` at 1. The flops have only QN, so
   every chain inverts at each stage. ``make scan-shift`` shifts a pattern through every chain of the
   final netlist.
 * ``scan_en`` is held at 1 in ``shift`` and at 0 in ``func`` by case analysis, so it has no timing
   arc in either mode or in the Liberty. The parent must change it with the clocks stopped, or at
-  least 637.5 ps before the next rising edge at SS (the worst path to an ``SE`` pin with its setup,
-  driven by a ``BUFx4``). At FF it needs 282.0 ps.
+  least 662.2 ps before the next rising edge at SS (the worst path to an ``SE`` pin with its setup,
+  driven by a ``BUFx4``). At FF it needs 402.6 ps.
 * In ``shift`` the budgets of ``func`` apply to every port, and half the ring period to the ring
   ports.
 
 Power
 -----
 
-On the copy workload, with the activity of the testbench run, the block draws 162.85 mW at TT
-(sign-off run of pass-1). The figure is an estimate, since the macros have only a typical view.
+On the copy workload, with the activity of the testbench run, the block draws 161.02 mW at TT
+(sign-off run of pass-4). The figure is an estimate, since the macros have only a typical view.
 
 Known misses and open items
 ---------------------------
 
-The misses of run pass-1, as they stand in ``signoff/pending``:
+The one miss of release 1.0, as it stands in ``signoff/pending``:
 
-* Setup at SS in ``func``: -109.8 ps at 492 endpoints, on the return swizzle paths and the store grant
-  loop. Hold at FF in ``func``: -22.5 ps at 306 endpoints. Hold in ``shift``: -230 ps at SS on the
-  ring slave's crossing data pins.
-* Slew over the 320 ps limit at 981 pins at SS (worst 629 ps), and 3 ``HB4xp67`` input delay cells
-  over their 23 fF load.
-* Static IR drop of 44.56% on ``VSS`` and 3.0049% on ``VDD`` (section Supplies).
-* DRC M6.W.2 at the grid's via stacks from M5 to M8, 63 markers.
-
-The flow now carries a fix for each (run pass-2 and its record): the swizzle key copies, LVT clock
-gates and repair on global-route parasitics and in the ECO for setup and hold, a delayed ring clock
-root for ``shift``, and the grid of section Supplies. Run pass-2 reached detailed routing with setup
--14.7 ps and hold +8.1 ps at global-route parasitics, but no final database, so none of these fixes
-is signed off and the views are still those of pass-1.
+* Setup at SS in ``func``: -6.0 ps at one of 29,887 endpoints, the enable of a clone of a store entry
+  clock gate (``u_store.g_entry[1].u_entry_gate.u_gate_clone_3``) on the store grant loop. Every cell
+  on the path is SLVT, and the gate is clocked 162 ps before the slice register that launches into
+  it. A parent that runs the block's ``clk`` at 1.0 GHz has this path 6 ps short at the slow corner;
+  the typical and fast corners meet it.
 
 Open items of the views:
 
-* The views and every figure here are from run pass-1 and must be rebuilt from the closing run.
 * In ``shift``, OpenSTA passes no edge through a clock gate whose ``SE`` is held at 1, so the
-  registers behind the gates are not timed there. With ``smem_shift.sdc``, 13,397 of the 13,676 scan
-  inputs have no hold check in OpenSTA (``make check-views``), and hold at SS reads -194.0 ps, where
-  sign-off, which times them, reads -230.2 ps. The parent's own ``shift`` timing in OpenSTA misses the
-  same paths.
+  registers behind the gates are not timed there. With ``smem_shift.sdc``, 13,402 of the 13,680 scan
+  inputs have no hold check in OpenSTA (``make check-views``), where sign-off, which times them,
+  finds no hold miss. The parent's own ``shift`` timing in OpenSTA misses the same paths.
 * The kit has one set of extraction rules, so the three SPEF files hold the same parasitics.
+* Hold in ``func`` is met at sign-off with 1.4 ps to spare at FF. The sign-off command's notes
+  on this kit (``signoff help closing``) report hold inside a block 4 to 6 ps worse in a top's flat
+  timing than in the block alone, so the parent should time the block flat before it relies on the
+  boundary model for hold.
 
 Regenerating the figures
 ------------------------

@@ -72,3 +72,41 @@ path is SLVT throughout: the gate is clocked at 216 ps and the slice flag that l
 
 The ECO's session read hold +3.34 ps after the swaps, and a fresh session with the same database and
 SPEF (the finish stage) read +0.17 ps.
+
+Sign-off
+--------
+
+Before the closing run, sign-off's checks alone (``--only``) ran on the final database to find which
+rows of ``signoff/pending`` were still true: electrical, IR drop and DRC passed, and slack failed
+only at the one endpoint, so those three rows went and the slack row was rewritten (commit 301ce5e).
+The closing ``make signoff`` then gave::
+
+   OPEN  slack        41 of 42 items passed, 250 s
+           fail setup/func/SS: -0.006004 ns (at least 0), g_slice[0].u_slice.fresh$_SDFF_PP0_/QN to
+           u_store.g_entry[1].u_entry_gate.u_gate_clone_3/ENA; 1 of 29887 endpoints miss, by 0.006004 ns in all
+   SIGNOFF OPEN smem (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  =====================  =====================
+Figure                      pass-1 (sign-off)      pass-4 (sign-off)
+==========================  =====================  =====================
+setup, func, SS             -109.8 ps (492)        -6.0 ps (1)
+hold, func, FF              -22.5 ps (306)         +1.4 ps
+hold, shift, SS             -230.2 ps              +21.3 ps
+pins over the slew limit    981                    0
+IR drop, VSS / VDD          44.6% / 3.0%           1.56% / 1.51%
+DRC, judged markers         63 (M6.W.2)            0
+port skew, clock slew       42.9 ps, 46.0 ps       35.5 ps, 35.3 ps
+placed cells, utilization   68,732, 58.3%          75,824, 59.4%
+wire length                 953,316 um             863,259 um
+power, copy workload (TT)   162.9 mW               161.0 mW
+==========================  =====================  =====================
+
+IR drop maps (red at the 3% limit), VDD then VSS, from sign-off's voltage files (``make drop-maps``):
+
+.. image:: pass-4-drop-VDD.png
+.. image:: pass-4-drop-VSS.png
+
+The congestion of the global route that the final layout came from:
+
+.. image:: pass-4-congestion.png
+   :width: 800

@@ -6,50 +6,50 @@ crossbar and by an eight-lane store port, and read a 128-byte row a cycle by the
 weighted round-robin arbiter per bank pair merges non-overlapping writes of one row in a cycle, and a
 register-ring slave holds the weights and conflict counters. It is one flat ASAP7 block at 1.0 GHz.
 
-![Placed cells of run pass-2 after global routing, by unit](runs/pass-2.png)
+![Placed cells of run pass-4, the closing run, by unit](runs/pass-4.png)
 
-Placed cells of run pass-2 after global routing, by unit: slices green and yellow in turn (macro n is numbered and has its
-slice's colour), return ports cyan, store port magenta, read path red, ring slave blue, conflict
-counters dark magenta, other logic grey, pins pink. Flat synthesis keeps unit names only on
+Placed cells of run pass-4, the closing run, by unit: slices green and yellow in turn (macro n is
+numbered and has its slice's colour), return ports cyan, store port magenta, read path red, ring
+slave blue, conflict counters dark magenta, other logic grey, pins pink. Buffers and fill are hidden,
+which leaves the port band along the south edge dark: global placement filled it to at most 60%, and
+the port buffers, delay cells and hold buffers came after. Flat synthesis keeps unit names only on
 registers, clock gates and macros, so the crossbar logic and the swizzles are grey.
 
-The design is **not signed off**. The last whole `signoff` run is run pass-1's, and its misses
-(setup, hold, slew, IR drop and one DRC rule) stand in `signoff/pending` with their figures and
-causes. The flow now carries a fix for each: run pass-2 took them through global routing, with setup
--14.7 ps and hold +8.1 ps at global-route parasitics and no overflow, but its detailed routing had
-not converged (52 violations after 27 iterations) when the run was stopped. No layout with
-these fixes has been extracted or signed off, and release 1.0 has not been made.
+Release 1.0 (run pass-4) is **not signed off**: its closing `make signoff` gave `SIGNOFF OPEN`,
+with 27 checks passed and one open row in `signoff/pending`. One setup endpoint at SS in `func`
+misses by 6.0 ps: the enable of a store entry clock gate on the store grant loop, with every cell on
+the path SLVT after three attempts (pending row and `runs/pass-4.rst`). Hold, slew, IR drop, DRC,
+LVS, the clocks and every other check pass, and so do the project's own checks
+(`runs/release-1.0.rst`).
 
 ## Targets and results
 
-Sign-off figures are from run pass-1 (`runs/pass-1.rst`), a clean checkout of commit 6d87550 with
-the fixes that it asked for, up to commit 77964d2. Figures of run pass-2 (`runs/pass-2.rst`, commit
-4978dbe) are the flow's own, at the parasitics of the stage named, and are not sign-off's. Bench
-figures are from the ten testbench runs. The macros have only a typical timing view, so any figure of
-a path through a macro, and the power and IR drop with 2.0 mW a macro, are estimates.
+Figures are from the closing `make signoff` of run pass-4 (`runs/pass-4.rst`, `runs/release-1.0.rst`)
+at commit 301ce5e, on the final database with sign-off's own extraction, unless the row names another
+source. Bench figures are from the ten testbench runs of that sign-off run. The macros have only a
+typical timing view, so any figure of a path through a macro, and the power and IR drop with 2.0 mW
+a macro, are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1,000 ps, uncertainty 30 ps setup, 10 ps hold | sign-off: setup -109.8 ps (492 endpoints), hold -22.5 ps at FF (306 endpoints) in `func`; not met | pass-1, 77964d2 |
-| | | global-route parasitics after repair: setup -14.7 ps, TNS -22.6 ps, hold +8.1 ps | pass-2, 4978dbe |
-| Ring clock and scan shift | 10 ns | sign-off: `shift` hold -230 ps at SS on the ring-to-core data pins; not met | pass-1, 77964d2 |
-| | | ring clock mean 331 ps against 327 ps of `clk` at SS after its root delay, crossings' hold repaired in `func` (global route +8.1 ps) | pass-2, 4978dbe |
-| Read latency, every macro | at most 5 cycles | 3 cycles at all 16 macros | bench `reads`, 4978dbe |
-| Copy acceptance to tag | at most 6 cycles | 5 cycles | bench `copy_cases`, 4978dbe |
-| Sustained copy write rate | at least 128 B/cycle | 128 B/cycle | bench `copy_workload`, 4978dbe |
-| Read rate | at least 128 B/cycle | 128 B/cycle | bench `reads`, 4978dbe |
-| Conflict-free 32-thread store | at most 4 cycles | 4 cycles (pitch 33: 7, no limit) | bench `stores`, 4978dbe |
-| SLVT share | at most 32% of cells | 0.60% at sign-off; 0.27% (210 of 77,547) after global route | pass-1, 77964d2; pass-2, 4978dbe |
-| Static IR drop, 2.0 mW a macro | at most 3% a rail | 44.6% on VSS and 3.0% on VDD at sign-off; not met | pass-1, 77964d2 |
-| | | present grid over pass-1's placement: 1.70% on each rail (sign-off's IR check alone) | grid trial, 9492d24 |
-| DRC, routing | no class of error beyond a stock block's | 63 markers of M6.W.2 at the grid's via stacks, router clean; not met | pass-1, 77964d2 |
-| | | M6 pads of the present grid 0.534 um tall (limit 0.64); router at 52 violations when stopped | pass-2, 4978dbe |
-| Utilization | 47% of the area left by macros and halos at the start | 47% at the floorplan; 57.5% after routing in pass-1, 60% after global route in pass-2 | pass-1, pass-2 |
-| Cells | about 52,000 planned | 57,708 at synthesis, 77,547 after global route with 9,783 hold buffers | pass-2, 4978dbe |
-| Scan chains | 16, balanced within 10% | 16 chains of 854 to 855 flops, 8 lockup latches; every chain shifts its pattern in the final netlist | pass-1, 77964d2 |
-| Pin order | `flow/pin_order.txt`, south pins on M5 and M7 | 3,842 pins on their edges and layers in the written order (floorplan check) | pass-1, 77964d2 |
-| Power, copy workload | none | 162.85 mW (estimate, with 2.0 mW a macro) | pass-1, 77964d2 |
-| Outline | frozen at RTL freeze, die area at most 27,104 um2 | die 260.064 x 104.220 um (27,103.9 um2), core 257.904 x 102.060 um | pass-1, 6d87550 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1,000 ps, uncertainty 30 ps setup, 10 ps hold | setup -6.0 ps at 1 of 29,887 endpoints in `func` (store grant loop), not met; TT +163.3 ps, FF +232.5 ps; hold +1.4 ps at FF, +21.3 ps at SS | pass-4, 301ce5e |
+| Ring clock and scan shift | 10 ns | `shift`: setup +592.8 ps at SS, hold +1.4 ps at FF, met; ring clock mean 336.4 ps against 350.7 ps of `clk` at SS | pass-4, 301ce5e |
+| Read latency, every macro | at most 5 cycles | 3 cycles at all 16 macros | bench `reads`, pass-4 |
+| Copy acceptance to tag | at most 6 cycles | 5 cycles | bench `copy_cases`, pass-4 |
+| Sustained copy write rate | at least 128 B/cycle | 128 B/cycle | bench `copy_workload`, pass-4 |
+| Read rate | at least 128 B/cycle | 128 B/cycle | bench `reads`, pass-4 |
+| Conflict-free 32-thread store | at most 4 cycles | 4 cycles (pitch 33: 7, no limit) | bench `stores`, pass-4 |
+| SLVT share | at most 32% of cells | 0.56% (428 of 75,824 cells; LVT 66,683, RVT 8,713) | `make vt-share`, pass-4 |
+| Static IR drop, 2.0 mW a macro | at most 3% a rail | 1.56% on VSS (10.9 mV), 1.51% on VDD (estimate) | pass-4, 301ce5e |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over a limit | pass-4, 301ce5e |
+| DRC, routing | no class of error beyond a stock block's | 0 judged markers (33,860 in the 16 rules that stock blocks break too), router clean, LVS (pins and wiring) clean | pass-4, 301ce5e |
+| Clocks | port registers within 50 ps of the mean, clock slew at most 60 ps at TT | port skew 35.5 ps, clock slew 35.3 ps, insertion 350.7 ps at SS, skew 72.9 ps | pass-4, 301ce5e |
+| Utilization | 47% of the area left by macros and halos at the start | 47% at the floorplan; 59.4% of the core in the final layout | pass-4, 301ce5e |
+| Cells | about 52,000 planned | 57,710 at synthesis, 75,824 placed in the final layout | pass-4, 301ce5e |
+| Scan chains | 16, balanced within 10% | 16 chains of 855 flops, 10 lockup latches; every chain shifts its pattern in the final netlist | pass-4, `make scan-shift` |
+| Pin order | `flow/pin_order.txt`, south pins on M5 and M7 | 3,842 pins on their edges and layers in the written order (floorplan check) | pass-4 |
+| Power, copy workload | none | 161.0 mW at TT (estimate, with 2.0 mW a macro) | pass-4, 301ce5e |
+| Outline | frozen at RTL freeze, die area at most 27,104 um2 | die 260.064 x 104.220 um (27,103.9 um2), core 257.904 x 102.060 um | pass-4, 301ce5e |
 
 ## RTL freeze and release
 
@@ -63,23 +63,28 @@ outline is unchanged.
 | Die | 260.064 | 104.220 | 27,103.9 |
 | Core | 257.904 | 102.060 | 26,321.7 |
 
-Release 1.0 follows the closing `make signoff` from a clean clone and names its commit and run. It
-has not been made.
+Release 1.0 is the design and flow of commit 301ce5e, whose closing `make signoff` (run pass-4,
+`runs/release-1.0.rst`) gave the figures above. The run records, these documents and a fix to the
+failing case of the scan check follow in later commits, which change no input of any stage, and the
+git tag `release-1.0` marks the last of them. It is not signed off, for the one setup endpoint of the
+pending row.
 
 ## Status
 
-- Closed at sign-off (pass-1): design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
-  crossings, placement, macros, grid, routing, antenna, power, lvs, corners, parasitics, clocks, sdc,
-  constrained, exceptions and goals. The mutants check leaves three survivors, which the plan's
-  Verification section explains.
-- Open, each in `signoff/pending` with its figure, cause and the fix now in the flow: slack, electrical,
-  IR drop and DRC.
-- Fixes in the flow since pass-1, none signed off yet: swizzle key copies, LVT clock gates, repair on
-  global-route parasitics and in a routed ECO stage, a ring clock root delay for `shift`, and the
-  power grid of record grid-trial. Run pass-2 took them to detailed routing.
-- Next: find where pass-2's detailed routing stuck (9,783 hold buffers against 4,787 in pass-1, and
-  up to 92% cell density in the port band) and relieve it, then run the ECO stage for the first time,
-  and the closing `make signoff`.
+- Passed at sign-off (pass-4): lock, design, bench, coverage, mutants (96.7% and 90.0%, three survivors
+  that the plan's Verification section explains), gatesim, size, equiv, rtl, structure, crossings,
+  placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, clocks, electrical,
+  sdc, constrained, exceptions and goals. Not applicable: frozen, antenna (the kit has no antenna
+  rules), rebuilt, levels, faults and record.
+- Open: slack, one setup endpoint at -6.0 ps (`signoff/pending`). Three attempts are recorded: LVT
+  clock gates (pass-2), repair at global route with 25 ps of setup margin (pass-4) and threshold swaps
+  in the ECO (pass-4). What is left needs the loop's last stage moved into the slices or the gate
+  placed lower in the tree, which is an RTL or clock-structure change.
+- The project's own checks on the final database pass: floorplan, four-state reset, SLVT share, scan
+  shift through all 16 chains, and the view check at SS and FF, each with its failing case. One
+  failing case did not run in the closing run: `scan-shift-fails` patched a lockup net by a name that
+  the new netlist no longer has. It now finds the net by pattern, and on the same netlist it failed
+  as it must (`runs/release-1.0.rst`).
 
 ## Hand-off views
 
@@ -115,11 +120,13 @@ through placement (`make place`), the floorplan check with its failing case, and
 `signoff run --early` on the placed database. It takes about 15 minutes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (global and
-detailed), `make eco` (repair on the extracted layout, not yet run), `make finish` (fill, final database, netlist,
+detailed), `make eco` (threshold swaps on the extracted routed layout), `make finish` (fill, final database, netlist,
 parasitics and GDS), `make views`, `make check-views` and `make check-views-fails`,
 `make integration-figures`, `make pictures`, `make drop-maps` (IR drop maps from the last sign-off
-run), `make test` (bench only), `make fourstate`, `make vt-share`, `make scan-shift`, `make model`
+run), `make marker-map` (the detailed router's markers by location), `make test` (bench only), `make fourstate`, `make vt-share`, `make scan-shift`, `make model`
 (outside CI), and `make signoff`, which builds every stage to GDS and the views, runs the whole
 `signoff` command with `--record`, and then the project's own checks and the view check on the final
-database. In run pass-1 it took about four hours on up to 14 threads, most of it in detailed routing.
+database. On 14 threads, run pass-3 went from synthesis to the end of detailed routing in 1 h 25 min
+(39 minutes of it detailed routing); in pass-4 global routing took 22 minutes, detailed routing 33,
+and the ECO, finish and views about 30. The sign-off run takes about 50 minutes.
 Build products go to `build/`.
