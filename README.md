@@ -19,7 +19,8 @@ Release 1.0 (run pass-4) is **not signed off**: its closing `make signoff` gave 
 with 27 checks passed and one open row in `signoff/pending`. One setup endpoint at SS in `func`
 misses by 6.0 ps: the enable of a store entry clock gate on the store grant loop, with every cell on
 the path SLVT after three attempts (pending row and `runs/pass-4.rst`). Hold, slew, IR drop, DRC,
-LVS, the clocks and every other check pass, and so do the project's own checks
+LVS, the clocks and every other check pass, and so do the project's own checks, except that the
+failing case of the scan check could not apply its patch in that run and was fixed and run after it
 (`runs/release-1.0.rst`).
 
 ## Targets and results
