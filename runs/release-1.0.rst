@@ -9,7 +9,8 @@ pass-4, in a clone beside a copy of the locked limits, on 14 threads::
 The clone started empty at commit 4814044 (run pass-3) and was brought forward to 301ce5e by
 fast-forward pulls. Make rebuilt each stage whose inputs had changed (record pass-4 lists them), and
 the final ``make signoff`` at 301ce5e found every stage up to date and ran the sign-off command and
-the project's own checks. Commits after 301ce5e change only documents and run records.
+the project's own checks. Commits after 301ce5e change documents, run records and two targets of
+the Makefile (``scan-shift-fails`` and ``integration-figures``), and no input of any stage.
 
 Verdict
 -------
