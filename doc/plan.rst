@@ -391,6 +391,13 @@ Clocking
   in the RTL, and a slice has one for each register group, about 170 gates in all before cloning.
   The tree stage gives the gates the LVT threshold of the registers, because the grant loop ends at
   gate enables and the RVT gate's setup (67 ps at the slow corner) sat on its worst path.
+* A gate at the root of its branch is clocked one to three tree buffers before its registers, and
+  so before the registers that launch into its enable: 162 ps at the slow corner on the store loop's
+  worst gate in run pass-4. After the tree, every gate whose enable has less than 100 ps of setup slack
+  (the grant loop's store, lane, loaded, hold and tag gates, 79 of 243 in run pass-5) moves to the
+  leaves of its branch: each leaf buffer becomes an ``ICGx5`` on the same enable and test enable, and
+  the root gate becomes a buffer. The registers keep their arrival, each new gate is clocked one gate
+  delay before them, and the enable fans out to the leaf gates of the branch.
 * In ``shift`` both clocks run at 100 MHz and are timed together. ``scan_en`` is held at 1 there and at
   0 in ``func`` by case analysis.
 * A ``DLLx1`` lockup latch sits at every change of clock domain in a chain, in both directions.

@@ -13,6 +13,11 @@ CTS_BUFFERS = BUFx12_ASAP7_75t_L
 CTS_GATE_FANOUT = 96
 CTS_REGISTER_GROUP = 48
 CTS_REGISTER_SPAN_UM = 40
+# Gates whose enable has less setup slack than this right after the tree move to the leaves of
+# their branch, as a gate of this cell on each leaf (run pass-5). In run pass-4, 79 gates were under
+# 50 ps there, and the next one had 123 ps.
+CTS_LEAF_GATE = ICGx5_ASAP7_75t_L
+CTS_LEAF_GATE_SLACK_PS = 100
 SETUP_MARGIN_PS = 0
 # Run pass-1 lost 28 ps of a 5 ps hold margin at the fast corner between placement parasitics and
 # extraction, on scan hops between clock leaves. A margin of 20 ps after the tree took 20,416 hold
@@ -61,7 +66,7 @@ views: $(VIEW_FILES)
 
 # HASHES
 $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/placed.odb FORCE
-	$(call hash,$< flow/cts.tcl flow/scan_reorder.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_GATE_FANOUT) $(CTS_REGISTER_GROUP) $(CTS_REGISTER_SPAN_UM) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(RING_CLOCK_MATCH_PS) $(INPUT_DELAY_CELL) $(HOLD_CELLS) $(HOLD_BUFFER_PCT) $(MAX_UTILIZATION_PCT) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT) $(PLACE_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+	$(call hash,$< flow/cts.tcl flow/scan_reorder.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_GATE_FANOUT) $(CTS_REGISTER_GROUP) $(CTS_REGISTER_SPAN_UM) $(CTS_LEAF_GATE) $(CTS_LEAF_GATE_SLACK_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(RING_CLOCK_MATCH_PS) $(INPUT_DELAY_CELL) $(HOLD_CELLS) $(HOLD_BUFFER_PCT) $(MAX_UTILIZATION_PCT) $(SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT) $(PLACE_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 $(BUILD_DIR)/route_global.hash: $(BUILD_DIR)/cts.odb FORCE
 	$(call hash,$< flow/route.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYER_ADJUSTMENT) $(ROUTE_SLEW_MARGIN_PCT) $(CAP_MARGIN_PCT) $(ROUTE_SETUP_MARGIN_PS) $(ROUTE_HOLD_MARGIN_PS) $(MAX_UTILIZATION_PCT) $(HOLD_BUFFER_PCT) $(PLACE_DONT_USE) $(HOLD_CELLS))
 $(BUILD_DIR)/route.hash: $(BUILD_DIR)/route_global.odb FORCE

@@ -239,6 +239,81 @@ while {[set ring_arrival [mean_clock_arrival ring_clk slow]] < $core_arrival - $
 puts [format "ring_clk: %d delay cells at the root, mean arrival %.0f ps against %.0f ps of clk (slow corner)" \
   $index $ring_arrival $core_arrival]
 
+# GATES AT THE LEAVES
+# A gate sits at the root of its gated branch, so it is clocked one to three buffers before the
+# registers that launch into its enable, and the grant loop ends there (run pass-4: -6.0 ps at the
+# slow corner, the gate clocked 162 ps before the launching register). A gate whose enable has less
+# than CTS_LEAF_GATE_SLACK_PS of setup slack here moves to the leaves of its branch: each leaf buffer
+# becomes a gate on the same enable, and the gate becomes a buffer. The registers keep their arrival,
+# and each new gate is clocked at the level of the registers that it feeds.
+proc branch_leaves {net} {
+  set leaves {}
+  set sinks 0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set below [branch_leaves [[$inst findITerm Y] getNet]]
+      if {$below eq "mixed"} { return mixed }
+      lappend leaves {*}$below
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks && [llength $leaves]} { return mixed }
+  if {$sinks} { return [list [net_driver $net]] }
+  return $leaves
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_GATE)]
+set buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set moved 0
+set leaf_gates 0
+set candidates {}
+foreach inst [get_cells * -filter "ref_name=~ICG*"] {
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin lib_pin_name] ne "ENA"} continue
+    set slack [get_property $pin slack_max]
+    if {$slack < $::env(CTS_LEAF_GATE_SLACK_PS)} { lappend candidates [list [sta::sta_to_db_inst $inst] $slack] }
+  }
+}
+foreach candidate $candidates {
+  lassign $candidate gate slack
+  set name [$gate getName]
+  set leaves [branch_leaves [[$gate findITerm GCLK] getNet]]
+  if {$leaves eq "mixed" || ![llength $leaves] || [lsearch -exact $leaves $gate] >= 0} {
+    puts [format "leaf gates: %s (%.1f ps) left at its root, its branch has no single leaf level" $name $slack]
+    continue
+  }
+  set enable [[$gate findITerm ENA] getNet]
+  set test [[$gate findITerm SE] getNet]
+  set index 0
+  foreach leaf $leaves {
+    set new [odb::dbInst_create $block $leaf_master ${name}_leaf_$index]
+    [$new findITerm CLK] connect [[$leaf findITerm A] getNet]
+    [$new findITerm ENA] connect $enable
+    [$new findITerm SE] connect $test
+    [$new findITerm GCLK] connect [[$leaf findITerm Y] getNet]
+    $new setLocation {*}[$leaf getLocation]
+    $new setPlacementStatus PLACED
+    odb::dbInst_destroy $leaf
+    incr index
+  }
+  set root [odb::dbInst_create $block $buffer_master ${name}_root]
+  [$root findITerm A] connect [[$gate findITerm CLK] getNet]
+  [$root findITerm Y] connect [[$gate findITerm GCLK] getNet]
+  $root setLocation {*}[$gate getLocation]
+  $root setPlacementStatus PLACED
+  odb::dbInst_destroy $gate
+  incr moved
+  incr leaf_gates $index
+  puts [format "leaf gates: %s (%.1f ps) moved to %d leaves" $name $slack $index]
+}
+puts "leaf gates: $moved gates moved to $leaf_gates leaf gates"
+global_connect
+
 # LEGALISATION
 estimate_parasitics -placement
 detailed_placement
