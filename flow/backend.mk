@@ -26,12 +26,15 @@ SETUP_MARGIN_PS = 0
 HOLD_MARGIN_PS = 5
 ROUTE_HOLD_MARGIN_PS = 10
 # Repair at global route aims below the slew limit and beyond the setup target by what extraction
-# added in run pass-3 (slews up to 1.5 times, setup 52 ps).
+# added: slews up to 1.5 times in run pass-3, and setup 35 ps in run pass-4 and 42 ps in run pass-5.
 ROUTE_SLEW_MARGIN_PCT = 40
-ROUTE_SETUP_MARGIN_PS = 25
+ROUTE_SETUP_MARGIN_PS = 40
 # The ECO swaps thresholds in at most this many rounds for each of setup and hold, and slows a cell
 # for hold only where its setup slack keeps this much.
 ECO_SWAP_ROUNDS = 16
+# Setup swaps take every path under this slack, so that a path just met at the ECO's extraction keeps
+# a little margin in the finished layout.
+ECO_SETUP_MARGIN_PS = 5
 ECO_HOLD_SETUP_RESERVE_PS = 30
 RING_CLOCK_MATCH_PS = 10
 INPUT_DELAY_CELL = HB4xp67_ASAP7_75t_L
@@ -72,7 +75,7 @@ $(BUILD_DIR)/route_global.hash: $(BUILD_DIR)/cts.odb FORCE
 $(BUILD_DIR)/route.hash: $(BUILD_DIR)/route_global.odb FORCE
 	$(call hash,$< flow/detail_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_THREADS))
 $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.odb FORCE
-	$(call hash,$< flow/extract.tcl flow/eco.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(ECO_SWAP_ROUNDS) $(ECO_HOLD_SETUP_RESERVE_PS) $(RCX_RULES) $(ROUTE_THREADS))
+	$(call hash,$< flow/extract.tcl flow/eco.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(ECO_SWAP_ROUNDS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_SETUP_RESERVE_PS) $(RCX_RULES) $(ROUTE_THREADS))
 $(BUILD_DIR)/finish.hash: $(FINISH_INPUT) FORCE
 	$(call hash,$< flow/finish.tcl,$(FILL_CELLS) $(GDS_FILES) $(GDS_ALLOW_EMPTY))
 $(BUILD_DIR)/views.hash: $(BUILD_DIR)/final.odb FORCE

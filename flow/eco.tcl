@@ -24,12 +24,14 @@ report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_before.txt
 
 # THRESHOLD SWAPS
-# The ECO changes only the threshold of cells on failing paths. The kit's LVT, RVT and SLVT cells of
-# one function and size share their outline and pins, so every wire stays valid and nothing is routed
-# again. Routing again after buffers and resizing moved setup from -52.6 to -177.2 ps, since the
-# repair had timed its new nets without wires and used delay cells as repeaters (record eco-trial).
-# Setup takes the next faster threshold on the cells of each failing path, hold the next slower one on
-# cells whose setup slack can spare it. Both are capped in rounds.
+# The ECO changes only the threshold of cells on failing or nearly failing paths. The kit's LVT, RVT
+# and SLVT cells of one function and size share their outline and pins, so every wire stays valid and
+# nothing is routed again. Routing again after buffers and resizing moved setup from -52.6 to
+# -177.2 ps, since the repair had timed its new nets without wires and used delay cells as repeaters
+# (record eco-trial).
+# Setup takes the next faster threshold on the cells of each path with less slack than
+# ECO_SETUP_MARGIN_PS, hold the next slower one on cells whose setup slack can spare it. Both are
+# capped in rounds.
 proc threshold_twin {inst order} {
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base vt]} { return "" }
@@ -60,7 +62,8 @@ proc pin_slack {inst kind} {
 set swaps {setup 0 hold 0 slew 0}
 set swapped_masters [dict create]
 for {set round 0} {$round < $::env(ECO_SWAP_ROUNDS)} {incr round} {
-  set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+  set ends [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN_PS) -group_path_count 1000 \
+    -endpoint_path_count 1]
   if {![llength $ends]} break
   set changed 0
   foreach path_end $ends {
@@ -74,7 +77,7 @@ for {set round 0} {$round < $::env(ECO_SWAP_ROUNDS)} {incr round} {
     }
   }
   dict incr swaps setup $changed
-  puts "ECO setup round $round: [llength $ends] failing endpoints, $changed cells to a faster threshold"
+  puts "ECO setup round $round: [llength $ends] endpoints under $::env(ECO_SETUP_MARGIN_PS) ps, $changed cells to a faster threshold"
   if {!$changed} break
 }
 for {set round 0} {$round < $::env(ECO_SWAP_ROUNDS)} {incr round} {

@@ -44,6 +44,16 @@ repair_timing -setup -hold -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -hold_mar
   -max_utilization $::env(MAX_UTILIZATION_PCT) -max_buffer_percent $::env(HOLD_BUFFER_PCT) -verbose
 global_route -start_incremental
 detailed_placement
+global_route -end_incremental
+
+# Timing repair and the incremental routes after it left three nets over the slew limit (391 ps against
+# 320 on a 130 um net, run pass-5), and with extraction 26 pins. Design repair runs once more on the
+# final global route, with the same margins and without the delay cells.
+estimate_parasitics -global_routing
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+global_route -start_incremental
+detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
 check_placement -verbose
 
