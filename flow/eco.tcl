@@ -1,6 +1,15 @@
 read_db $::env(BUILD_DIR)/route.odb
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
+
+# PARASITICS
+# The routed layout's extraction (flow/extract.tcl, a session of its own) is read at both corners. In
+# run pass-1 this extraction gave the same worst setup slack as sign-off's. It is read ahead of the
+# constraints, as sign-off reads it, because the port budgets count from the register nearest the
+# mean clock arrival when the constraints are read. Read before the parasitics, that choice follows
+# arrivals without wires: in run pass-5 the ECO and the finish stage chose registers 11.5 ps apart on
+# one clock tree, and read one output port at +9.6 and -2.0 ps.
+foreach corner {slow fast} { read_spef -corner $corner $::env(BUILD_DIR)/eco.spef }
 read_sdc $::env(SDC_FUNC)
 set report_dir $::env(BUILD_DIR)/reports
 set_thread_count $::env(ROUTE_THREADS)
@@ -13,10 +22,6 @@ set_input_delay {*}[at_mean_arrival clk] -max 400 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
-# PARASITICS
-# The routed layout's extraction (flow/extract.tcl, a session of its own) is read at both corners. In
-# run pass-1 this extraction gave the same worst setup slack as sign-off's.
-foreach corner {slow fast} { read_spef -corner $corner $::env(BUILD_DIR)/eco.spef }
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -1,7 +1,6 @@
 read_db $::env(FINISH_INPUT)
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
 set report_dir $::env(BUILD_DIR)/reports
 
 # FILL
@@ -24,6 +23,9 @@ write_spef $::env(BUILD_DIR)/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD_DIR)/final.spef
 }
+# The constraints come after the parasitics, as in sign-off, since the port budgets count from the
+# register nearest the mean clock arrival when they are read.
+read_sdc $::env(SDC_FUNC)
 report_worst_slack -max
 report_tns
 report_worst_slack -min
