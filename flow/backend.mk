@@ -35,6 +35,9 @@ ECO_SWAP_ROUNDS = 16
 # Setup swaps take every path under this slack, so that a path just met at the ECO's extraction keeps
 # a little margin in the finished layout.
 ECO_SETUP_MARGIN_PS = 5
+# Hold swaps take every path under this slack. On one layout, fast-corner hold read +3.3 ps in the
+# ECO's session, +0.2 ps in the finish stage's and +1.4 ps at sign-off (run pass-4).
+ECO_HOLD_MARGIN_PS = 3
 ECO_HOLD_SETUP_RESERVE_PS = 30
 RING_CLOCK_MATCH_PS = 10
 INPUT_DELAY_CELL = HB4xp67_ASAP7_75t_L
@@ -75,7 +78,7 @@ $(BUILD_DIR)/route_global.hash: $(BUILD_DIR)/cts.odb FORCE
 $(BUILD_DIR)/route.hash: $(BUILD_DIR)/route_global.odb FORCE
 	$(call hash,$< flow/detail_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_THREADS))
 $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.odb FORCE
-	$(call hash,$< flow/extract.tcl flow/eco.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(ECO_SWAP_ROUNDS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_SETUP_RESERVE_PS) $(RCX_RULES) $(ROUTE_THREADS))
+	$(call hash,$< flow/extract.tcl flow/eco.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(ECO_SWAP_ROUNDS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_SETUP_RESERVE_PS) $(RCX_RULES) $(ROUTE_THREADS))
 $(BUILD_DIR)/finish.hash: $(FINISH_INPUT) FORCE
 	$(call hash,$< flow/finish.tcl,$(FILL_CELLS) $(GDS_FILES) $(GDS_ALLOW_EMPTY))
 $(BUILD_DIR)/views.hash: $(BUILD_DIR)/final.odb FORCE

@@ -35,8 +35,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 # -177.2 ps, since the repair had timed its new nets without wires and used delay cells as repeaters
 # (record eco-trial).
 # Setup takes the next faster threshold on the cells of each path with less slack than
-# ECO_SETUP_MARGIN_PS, hold the next slower one on cells whose setup slack can spare it. Both are
-# capped in rounds.
+# ECO_SETUP_MARGIN_PS, hold the next slower one, on paths under ECO_HOLD_MARGIN_PS, on cells whose
+# setup slack can spare it. Both are capped in rounds.
 proc threshold_twin {inst order} {
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base vt]} { return "" }
@@ -86,7 +86,8 @@ for {set round 0} {$round < $::env(ECO_SWAP_ROUNDS)} {incr round} {
   if {!$changed} break
 }
 for {set round 0} {$round < $::env(ECO_SWAP_ROUNDS)} {incr round} {
-  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+  set ends [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN_PS) -group_path_count 1000 \
+    -endpoint_path_count 1]
   if {![llength $ends]} break
   set changed 0
   foreach path_end $ends {
@@ -100,7 +101,7 @@ for {set round 0} {$round < $::env(ECO_SWAP_ROUNDS)} {incr round} {
     }
   }
   dict incr swaps hold $changed
-  puts "ECO hold round $round: [llength $ends] failing endpoints, $changed cells to a slower threshold"
+  puts "ECO hold round $round: [llength $ends] endpoints under $::env(ECO_HOLD_MARGIN_PS) ps, $changed cells to a slower threshold"
   if {!$changed} break
 }
 # A pin over the slew limit gets its net's driver at the next faster threshold, whose stronger drive
