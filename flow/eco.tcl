@@ -44,6 +44,21 @@ proc threshold_twin {inst order} {
   if {$next eq $vt} { return "" }
   return [[ord::get_db] findMaster $base$next]
 }
+# Each cell of a path, once, as a list of OpenSTA's cell and the database's instance.
+proc path_cells {path_end} {
+  set cells {}
+  set seen {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[lsearch -exact $seen $inst] >= 0} continue
+    lappend seen $inst
+    lappend cells [list $cell $inst]
+  }
+  return $cells
+}
 proc path_instances {path_end} {
   set insts {}
   foreach point [get_property $path_end points] {
@@ -54,11 +69,10 @@ proc path_instances {path_end} {
   }
   return $insts
 }
-proc pin_slack {inst kind} {
+# The worst slack of kind (max or min) at an instance's outputs, from OpenSTA's instance.
+proc pin_slack {cell kind} {
   set worst 1e9
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set pin [get_pins [sta::sta_to_db_pin $iterm]]
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
     set slack [get_property $pin slack_$kind]
     if {$slack ne "" && $slack < $worst} { set worst $slack }
   }
@@ -91,9 +105,10 @@ for {set round 0} {$round < $::env(ECO_SWAP_ROUNDS)} {incr round} {
   if {![llength $ends]} break
   set changed 0
   foreach path_end $ends {
-    foreach inst [path_instances $path_end] {
+    foreach pair [path_cells $path_end] {
+      lassign $pair cell inst
       if {[$inst isFixed] || [[$inst getMaster] isSequential]} continue
-      if {[pin_slack $inst max] < $::env(ECO_HOLD_SETUP_RESERVE_PS)} continue
+      if {[pin_slack $cell max] < $::env(ECO_HOLD_SETUP_RESERVE_PS)} continue
       set twin [threshold_twin $inst [dict create SL L L R R R]]
       if {$twin eq "" || $twin eq "NULL"} continue
       $inst swapMaster $twin
