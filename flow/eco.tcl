@@ -84,16 +84,18 @@ for {set round 0} {$round < $::env(ECO_SWAP_ROUNDS)} {incr round} {
   set ends [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN_PS) -group_path_count 1000 \
     -endpoint_path_count 1]
   if {![llength $ends]} break
+  # Every path is expanded before the first swap, since a path found before a swap can't be expanded
+  # after it (an assertion in OpenSTA's Path::prevArc stopped the stage in run pass-5).
+  set insts {}
+  foreach path_end $ends { lappend insts {*}[path_instances $path_end] }
   set changed 0
-  foreach path_end $ends {
-    foreach inst [path_instances $path_end] {
-      if {[$inst isFixed] || [dict exists $swapped_masters [$inst getName]]} continue
-      set twin [threshold_twin $inst [dict create R L L SL SL SL]]
-      if {$twin eq "" || $twin eq "NULL"} continue
-      dict set swapped_masters [$inst getName] [[$inst getMaster] getName]
-      $inst swapMaster $twin
-      incr changed
-    }
+  foreach inst [lsort -unique $insts] {
+    if {[$inst isFixed] || [dict exists $swapped_masters [$inst getName]]} continue
+    set twin [threshold_twin $inst [dict create R L L SL SL SL]]
+    if {$twin eq "" || $twin eq "NULL"} continue
+    dict set swapped_masters [$inst getName] [[$inst getMaster] getName]
+    $inst swapMaster $twin
+    incr changed
   }
   dict incr swaps setup $changed
   puts "ECO setup round $round: [llength $ends] endpoints under $::env(ECO_SETUP_MARGIN_PS) ps, $changed cells to a faster threshold"
@@ -103,17 +105,20 @@ for {set round 0} {$round < $::env(ECO_SWAP_ROUNDS)} {incr round} {
   set ends [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN_PS) -group_path_count 1000 \
     -endpoint_path_count 1]
   if {![llength $ends]} break
+  set pairs {}
+  foreach path_end $ends { lappend pairs {*}[path_cells $path_end] }
   set changed 0
-  foreach path_end $ends {
-    foreach pair [path_cells $path_end] {
-      lassign $pair cell inst
-      if {[$inst isFixed] || [[$inst getMaster] isSequential]} continue
-      if {[pin_slack $cell max] < $::env(ECO_HOLD_SETUP_RESERVE_PS)} continue
-      set twin [threshold_twin $inst [dict create SL L L R R R]]
-      if {$twin eq "" || $twin eq "NULL"} continue
-      $inst swapMaster $twin
-      incr changed
-    }
+  set done {}
+  foreach pair $pairs {
+    lassign $pair cell inst
+    if {[dict exists $done $inst]} continue
+    dict set done $inst 1
+    if {[$inst isFixed] || [[$inst getMaster] isSequential]} continue
+    if {[pin_slack $cell max] < $::env(ECO_HOLD_SETUP_RESERVE_PS)} continue
+    set twin [threshold_twin $inst [dict create SL L L R R R]]
+    if {$twin eq "" || $twin eq "NULL"} continue
+    $inst swapMaster $twin
+    incr changed
   }
   dict incr swaps hold $changed
   puts "ECO hold round $round: [llength $ends] endpoints under $::env(ECO_HOLD_MARGIN_PS) ps, $changed cells to a slower threshold"
