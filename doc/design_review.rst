@@ -151,9 +151,11 @@ Budgets
      - The head beat's requests load into the slices a cycle earlier; arbitration reads slice
        registers only.
      - placed timing at SS with OCV (trial run record); sign-off slack
-     - open: -61 ps after placement; the store loop is among the setup misses of -110 ps in run
-       pass-1. In the closing run pass-4 it is the one setup miss left at sign-off: -6.0 ps at one
-       store entry gate's enable, with every cell on the path SLVT (signoff/pending)
+     - pass in run pass-5: -61 ps after placement; the store loop is among the setup misses of
+       -110 ps in run pass-1, and in run pass-4 it is the one setup miss left at sign-off, -6.0 ps at
+       one store entry gate's enable. With the loop's gates moved to the leaves of their branches
+       (run pass-5a), setup at SS is +14.2 ps at sign-off in run pass-5, its worst endpoint a slice
+       hold gate on the same loop
    * - B2
      - A whole sector a cycle needs about 2,570 wires at the middle against about 2,025 tracks.
      - serious
@@ -263,9 +265,12 @@ placed, after both reviews.
      - serious
      - The load only opens the clock gate of a loaded copy of the request and sets a select flag.
      - placed timing at SS with OCV; sign-off slack
-     - open: -61 ps after placement, -95 ps on the entry gates at sign-off in run pass-1, -6.0 ps at
-       one entry gate at sign-off in run pass-4, after LVT gates, repair at global route with 25 ps of
-       margin and the ECO's threshold swaps (signoff/pending)
+     - pass in run pass-5: -61 ps after placement, -95 ps on the entry gates at sign-off in run
+       pass-1, -6.0 ps at one entry gate at sign-off in run pass-4, after LVT gates, repair at global
+       route with 25 ps of margin and the ECO's threshold swaps. Each gate of the loop was clocked one
+       to three tree buffers ahead of its registers; after the tree, the 79 gates under 100 ps of
+       enable slack now move to the leaves of their branches (512 leaf gates), and setup at SS is
+       +14.2 ps at sign-off in run pass-5
    * - D4
      - A read due in the first cycle of a core reset still loads its row while ``rd_valid`` is low.
      - minor
@@ -323,3 +328,22 @@ placed, after both reviews.
      - detailed routing; sign-off routing and drc
      - pass: 55% full and 80% at most after global routing, and detailed routing clean after nine
        iterations in 33 minutes (run pass-4)
+   * - D10
+     - Weak drivers on long routed nets: after timing repair at global route and after detailed
+       routing, 26 pins were over the 320 ps slew limit, up to 416 ps on a ``BUFx3`` that drives
+       130 um (run pass-5a).
+     - serious
+     - Design repair runs once more at the end of the global-route stage, and the ECO gives each
+       violator's driver a faster threshold.
+     - sign-off electrical
+     - open: 6 pins on two nets, worst 335 ps, after both drivers went to SLVT (run pass-5,
+       signoff/pending)
+   * - D11
+     - The port budgets count from the register nearest the mean clock arrival when the constraints
+       are read. The ECO and finish stages read them before the parasitics, so each picked a
+       register by arrivals without wires, and the two read one output port at +9.6 and -2.0 ps on
+       one layout (run pass-5).
+     - serious
+     - Both stages read the extraction first, as sign-off does.
+     - sign-off slack
+     - pass: the ECO, the finish stage and sign-off read setup +14.2 ps at SS in run pass-5

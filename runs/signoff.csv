@@ -5,16 +5,16 @@ smem,bench_read_bytes_per_cycle,128
 smem,bench_read_latency_max_cycles,3
 smem,bench_store_pitch33_cycles,7
 smem,bench_store_warp_cycles,4
-smem,cell_area_um2,11098.5
+smem,cell_area_um2,11280.6
 smem,core_area_um2,26321.7
 smem,die_area_um2,27103.9
 smem,excepted_endpoints,138
 smem,exceptions,6
-smem,hold_slack_ns,0.001425
+smem,hold_slack_ns,0.001622
 smem,max_delays_ns,1
 smem,period_ns,1
-smem,power_mw,161.017
-smem,setup_slack_ns,-0.006004
+smem,power_mw,162.96
+smem,setup_slack_ns,0.014152
 smem,synth_cells,57710
-smem,timed_endpoints,62040
-smem,wire_length_um,863259
+smem,timed_endpoints,62906
+smem,wire_length_um,874671
