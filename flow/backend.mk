@@ -39,6 +39,9 @@ ECO_SETUP_MARGIN_PS = 5
 # ECO's session, +0.2 ps in the finish stage's and +1.4 ps at sign-off (run pass-4).
 ECO_HOLD_MARGIN_PS = 3
 ECO_HOLD_SETUP_RESERVE_PS = 30
+# The ECO's detailed route runs again at most this many times after stopping on a pin without access
+# point (DRT-1231), each time without that pin's net's wires.
+ECO_ROUTE_ATTEMPTS = 4
 RING_CLOCK_MATCH_PS = 10
 INPUT_DELAY_CELL = HB4xp67_ASAP7_75t_L
 HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
@@ -78,7 +81,7 @@ $(BUILD_DIR)/route_global.hash: $(BUILD_DIR)/cts.odb FORCE
 $(BUILD_DIR)/route.hash: $(BUILD_DIR)/route_global.odb FORCE
 	$(call hash,$< flow/detail_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_THREADS))
 $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.odb FORCE
-	$(call hash,$< flow/extract.tcl flow/eco.tcl flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(ECO_SWAP_ROUNDS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_SETUP_RESERVE_PS) $(RCX_RULES) $(ROUTE_THREADS))
+	$(call hash,$< flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(ECO_SWAP_ROUNDS) $(ECO_ROUTE_ATTEMPTS) $(PLACE_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYER_ADJUSTMENT) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_SETUP_RESERVE_PS) $(RCX_RULES) $(ROUTE_THREADS))
 $(BUILD_DIR)/finish.hash: $(FINISH_INPUT) FORCE
 	$(call hash,$< flow/finish.tcl,$(FILL_CELLS) $(GDS_FILES) $(GDS_ALLOW_EMPTY))
 $(BUILD_DIR)/views.hash: $(BUILD_DIR)/final.odb FORCE
@@ -95,10 +98,20 @@ $(BUILD_DIR)/route_global.odb: $(BUILD_DIR)/route_global.hash
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.hash
 	$(OPENROAD) -log $(LOG_DIR)/route.log flow/detail_route.tcl > $(LOG_DIR)/route.out
 
+# The ECO: threshold swaps on the routed layout's extraction; then the drivers of nets still over the
+# slew limit take a larger size, and only their nets are routed again (in as many sessions as the
+# router needs, flow/eco_route.sh); then a second extraction and a second pass of swaps on it.
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
 	EXTRACT_DB=$(BUILD_DIR)/route.odb EXTRACT_SPEF=$(BUILD_DIR)/eco.spef \
 	  $(OPENROAD) -log $(LOG_DIR)/eco_extract.log flow/extract.tcl > $(LOG_DIR)/eco_extract.out
-	$(OPENROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl > $(LOG_DIR)/eco.out
+	ECO_INPUT=$(BUILD_DIR)/route.odb ECO_SPEF=$(BUILD_DIR)/eco.spef ECO_OUTPUT=$(BUILD_DIR)/eco_swap.odb ECO_REPORT=eco \
+	  $(OPENROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl > $(LOG_DIR)/eco.out
+	ECO_INPUT=$(BUILD_DIR)/eco_swap.odb ECO_SPEF=$(BUILD_DIR)/eco.spef ECO_OUTPUT=$(BUILD_DIR)/eco_route.odb \
+	  sh flow/eco_route.sh
+	EXTRACT_DB=$(BUILD_DIR)/eco_route.odb EXTRACT_SPEF=$(BUILD_DIR)/eco_route.spef \
+	  $(OPENROAD) -log $(LOG_DIR)/eco2_extract.log flow/extract.tcl > $(LOG_DIR)/eco2_extract.out
+	ECO_INPUT=$(BUILD_DIR)/eco_route.odb ECO_SPEF=$(BUILD_DIR)/eco_route.spef ECO_OUTPUT=$@ ECO_REPORT=eco2 \
+	  $(OPENROAD) -log $(LOG_DIR)/eco2.log flow/eco.tcl > $(LOG_DIR)/eco2.out
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.hash
 	$(OPENROAD) -log $(LOG_DIR)/finish.log flow/finish.tcl > $(LOG_DIR)/finish.out

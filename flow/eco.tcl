@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/route.odb
+read_db $::env(ECO_INPUT)
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 
@@ -9,9 +9,11 @@ set ::clock_tree_built 1
 # mean clock arrival when the constraints are read. Read before the parasitics, that choice follows
 # arrivals without wires: in run pass-5 the ECO and the finish stage chose registers 11.5 ps apart on
 # one clock tree, and read one output port at +9.6 and -2.0 ps.
-foreach corner {slow fast} { read_spef -corner $corner $::env(BUILD_DIR)/eco.spef }
+foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF) }
 read_sdc $::env(SDC_FUNC)
 set report_dir $::env(BUILD_DIR)/reports
+# Reports of the first swap pass carry the prefix eco, those of the pass after the ECO route eco2.
+set prefix $::env(ECO_REPORT)
 set_thread_count $::env(ROUTE_THREADS)
 set block [ord::get_db_block]
 
@@ -26,10 +28,12 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 report_tns -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${prefix}_electrical_before.txt
 
 # THRESHOLD SWAPS
-# The ECO changes only the threshold of cells on failing or nearly failing paths. The kit's LVT, RVT
+# This pass changes only the threshold of cells on failing or nearly failing paths. It runs once on
+# the routed layout, and once more after flow/eco_route.tcl has resized the drivers of nets still over
+# the slew limit and routed them again. The kit's LVT, RVT
 # and SLVT cells of one function and size share their outline and pins, so every wire stays valid and
 # nothing is routed again. Routing again after buffers and resizing moved setup from -52.6 to
 # -177.2 ps, since the repair had timed its new nets without wires and used delay cells as repeaters
@@ -139,7 +143,7 @@ proc slew_violators {file} {
   return $pins
 }
 for {set round 0} {$round < $::env(ECO_SWAP_ROUNDS)} {incr round} {
-  set pins [slew_violators $report_dir/eco_slew_round.txt]
+  set pins [slew_violators $report_dir/${prefix}_slew_round.txt]
   if {![llength $pins]} break
   set changed 0
   foreach pin $pins {
@@ -169,12 +173,12 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 report_tns -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${prefix}_electrical.txt
 foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -digits 1 -fields {slew cap fanout} -group_path_count 5 \
-    > $report_dir/eco_setup_$corner.txt
+    > $report_dir/${prefix}_setup_$corner.txt
   report_checks -path_delay min -corner $corner -digits 1 -fields {slew cap fanout} -group_path_count 5 \
-    > $report_dir/eco_hold_$corner.txt
+    > $report_dir/${prefix}_hold_$corner.txt
 }
 
-write_db $::env(BUILD_DIR)/eco.odb
+write_db $::env(ECO_OUTPUT)
