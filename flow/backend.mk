@@ -42,6 +42,9 @@ ECO_HOLD_SETUP_RESERVE_PS = 30
 # The ECO's detailed route runs again at most this many times after stopping on a pin without access
 # point (DRT-1231), each time without that pin's net's wires.
 ECO_ROUTE_ATTEMPTS = 4
+# A hold endpoint that the swaps leave under ECO_HOLD_MARGIN_PS gets this delay cell in front of its
+# pin, in the ECO route stage (run pass-6: a scan input's path, -1.3 ps at FF, through RVT buffers).
+ECO_HOLD_CELL = HB1xp67_ASAP7_75t_L
 RING_CLOCK_MATCH_PS = 10
 INPUT_DELAY_CELL = HB4xp67_ASAP7_75t_L
 HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
@@ -81,7 +84,7 @@ $(BUILD_DIR)/route_global.hash: $(BUILD_DIR)/cts.odb FORCE
 $(BUILD_DIR)/route.hash: $(BUILD_DIR)/route_global.odb FORCE
 	$(call hash,$< flow/detail_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_THREADS))
 $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.odb FORCE
-	$(call hash,$< flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(ECO_SWAP_ROUNDS) $(ECO_ROUTE_ATTEMPTS) $(PLACE_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYER_ADJUSTMENT) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_SETUP_RESERVE_PS) $(RCX_RULES) $(ROUTE_THREADS))
+	$(call hash,$< flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/load.tcl $(SDC_FUNC) constraints/common.tcl,$(ECO_SWAP_ROUNDS) $(ECO_ROUTE_ATTEMPTS) $(ECO_HOLD_CELL) $(PLACE_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYER_ADJUSTMENT) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_SETUP_RESERVE_PS) $(RCX_RULES) $(ROUTE_THREADS))
 $(BUILD_DIR)/finish.hash: $(FINISH_INPUT) FORCE
 	$(call hash,$< flow/finish.tcl,$(FILL_CELLS) $(GDS_FILES) $(GDS_ALLOW_EMPTY))
 $(BUILD_DIR)/views.hash: $(BUILD_DIR)/final.odb FORCE
@@ -99,7 +102,8 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.hash
 	$(OPENROAD) -log $(LOG_DIR)/route.log flow/detail_route.tcl > $(LOG_DIR)/route.out
 
 # The ECO: threshold swaps on the routed layout's extraction; then the drivers of nets still over the
-# slew limit take a larger size, and only their nets are routed again (in as many sessions as the
+# slew limit take a larger size, hold endpoints still under the margin get a delay cell, and only
+# the changed nets are routed again (in as many sessions as the
 # router needs, flow/eco_route.sh); then a second extraction and a second pass of swaps on it.
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
 	EXTRACT_DB=$(BUILD_DIR)/route.odb EXTRACT_SPEF=$(BUILD_DIR)/eco.spef \

@@ -8,6 +8,17 @@ set report_dir $::env(BUILD_DIR)/reports
 set_thread_count $::env(ROUTE_THREADS)
 set block [ord::get_db_block]
 set db [ord::get_db]
+# The enable stays free as in flow/eco.tcl, so that the hold buffers also serve the shift paths.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 400 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+# The incremental global route starts ahead of every edit, so that it follows each changed net.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach {layer reserve} $::env(LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $reserve
+}
+global_route -start_incremental
 
 # DRIVER UPSIZING ON THE ROUTED LAYOUT
 # Pins still over the slew limit after the threshold swaps of flow/eco.tcl get their net's driver at
@@ -112,22 +123,70 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators > $report_dir/eco_route_slew_resized.txt
 
-if {[dict size $resized]} {
-  # Only the resized cells are legalised: every other placed cell is locked for the placer and
-  # released after it.
+# HOLD BUFFERS
+# An endpoint still under ECO_HOLD_MARGIN_PS of hold slack after the threshold swaps, with no cell on
+# its path that could take a slower threshold, gets a delay cell (ECO_HOLD_CELL) in front of its pin,
+# placed at its instance. It must keep ECO_HOLD_SETUP_RESERVE_PS of setup slack at the pin. In run
+# pass-6 the one such endpoint was a scan input's path into a slice register (-1.3 ps at FF), whose
+# three buffers were RVT already.
+set added [dict create]
+set dirty_nets [dict create]
+set hold_cell [lindex [get_lib_cells $::env(ECO_HOLD_CELL)] 0]
+if {$hold_cell eq ""} { error "ECO route: no cell $::env(ECO_HOLD_CELL)" }
+set units [$block getDbUnitsPerMicron]
+set ends [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN_PS) -group_path_count 1000 \
+  -endpoint_path_count 1]
+set pins {}
+foreach path_end $ends {
+  set pin [get_property $path_end endpoint]
+  if {[get_property $pin is_port]} {
+    puts "ECO route: hold endpoint [get_full_name $pin] is a port; no delay cell"
+    continue
+  }
+  lappend pins $pin [get_property $path_end slack]
+}
+foreach {pin slack} $pins {
+  set setup [get_property $pin slack_max]
+  set name [get_full_name $pin]
+  if {$setup ne "" && $setup < $::env(ECO_HOLD_SETUP_RESERVE_PS)} {
+    puts "ECO route: hold endpoint $name ($slack ps) keeps only $setup ps of setup; no delay cell"
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set net [get_nets -of_objects $pin]
+  set db_net [sta::sta_to_db_net $net]
+  set location [$inst getLocation]
+  set index [dict size $added]
+  insert_buffer -buffer_cell $hold_cell -net $net -load_pins $pin \
+    -location [list [expr {[lindex $location 0] / double($units)}] [expr {[lindex $location 1] / double($units)}]] \
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  # The delay cell is the new driver of the endpoint's net, whatever name the command gave it.
+  set iterm [sta::sta_to_db_pin $pin]
+  set buffer NULL
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} { set buffer [$other getInst] }
+  }
+  if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $::env(ECO_HOLD_CELL)} {
+    error "ECO route: no delay cell drives $name after the insertion"
+  }
+  dict set added [$buffer getName] $name
+  dict set dirty_nets [$db_net getName] $db_net
+  puts "ECO route: [$buffer getName] ($::env(ECO_HOLD_CELL)) in front of $name, hold $slack ps, setup $setup ps"
+}
+report_worst_slack -max
+report_worst_slack -min
+
+if {[dict size $resized] || [dict size $added]} {
+  # Only the resized and added cells are legalised: every other placed cell is locked for the placer
+  # and released after it.
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $resized [$inst getName]]} continue
+    if {[dict exists $resized [$inst getName]] || [dict exists $added [$inst getName]]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-  foreach {layer reserve} $::env(LAYER_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layer $reserve
-  }
-  global_route -start_incremental
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
@@ -135,8 +194,8 @@ if {[dict size $resized]} {
   # So do the wires of the nets on the pins in ECO_ROUTE_PINS: pins on which an earlier attempt's
   # detailed route stopped without an access point (DRT-1231), on nets that were not touched (record
   # eco-trial); flow/eco_route.sh then runs the stage again in a new session.
-  set dirty [dict create]
-  dict for {name old} $resized {
+  set dirty $dirty_nets
+  dict for {name old} [dict merge $resized $added] {
     set inst [$block findInst $name]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -161,10 +220,12 @@ if {[dict size $resized]} {
   }
   global_route -end_incremental
   global_connect
-  puts "ECO route: [dict size $resized] cells resized, [dict size $dirty] nets routed again"
+  puts "ECO route: [dict size $resized] cells resized, [dict size $added] delay cells added,\
+    [dict size $dirty] nets routed again"
   detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
   check_antennas -report_file $report_dir/eco_route_antennas.txt
 } else {
-  puts "ECO route: no pin over the slew limit; nothing resized or routed"
+  global_route -end_incremental
+  puts "ECO route: no pin over the slew limit and no hold endpoint to buffer; nothing routed"
 }
 write_db $::env(ECO_OUTPUT)
