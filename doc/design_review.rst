@@ -334,10 +334,11 @@ placed, after both reviews.
        130 um (run pass-5a).
      - serious
      - Design repair runs once more at the end of the global-route stage, and the ECO gives each
-       violator's driver a faster threshold.
+       violator's driver a faster threshold, then a larger drive with a detailed route of only its
+       nets (record eco-route).
      - sign-off electrical
-     - open: 6 pins on two nets, worst 335 ps, after both drivers went to SLVT (run pass-5,
-       signoff/pending)
+     - pass: no pin over the limit at sign-off, worst 308.9 ps at SS (run pass-6); in run pass-5, 6
+       pins on two nets up to 335 ps were left after both drivers went to SLVT
    * - D11
      - The port budgets count from the register nearest the mean clock arrival when the constraints
        are read. The ECO and finish stages read them before the parasitics, so each picked a
@@ -347,3 +348,13 @@ placed, after both reviews.
      - Both stages read the extraction first, as sign-off does.
      - sign-off slack
      - pass: the ECO, the finish stage and sign-off read setup +14.2 ps at SS in run pass-5
+   * - D12
+     - A scan input's hold path into a slice register runs through three ``BUFx2`` cells that are RVT
+       already, so no threshold swap can slow it: hold -1.3 ps at FF after the ECO (run pass-6 at
+       e5ab33f).
+     - serious
+     - The ECO route stage puts an ``HB1xp67`` delay cell in front of each endpoint still under 3 ps
+       of hold, where the pin keeps 30 ps of setup, and routes only the changed nets (record
+       eco-route).
+     - sign-off slack
+     - pass: six delay cells; hold +3.2 ps at FF at sign-off (run pass-6)

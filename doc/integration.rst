@@ -6,8 +6,9 @@ by two copy return ports and a store port and read a row a cycle by the load pip
 register-ring slave for its weights and counters. It is one flat ASAP7 block of 260.064 x 104.220 um,
 and the chip places 24 copies of it. Release 1.0 is not signed off: one setup endpoint misses by
 6.0 ps (section Known misses and open items). Release 1.1 (run pass-5) meets setup and hold, and is
-not signed off either, for six pins over the slew limit; this note's figures are release 1.0's and
-were not made again from run pass-5.
+not signed off either, for six pins over the slew limit. Release 1.2 (run pass-6) is signed off
+(SIGNOFF PASS). This note's figures are release 1.0's and were not made again from runs pass-5 or
+pass-6: the views of release 1.2 differ in timing, and its own figures are in the README.
 
 Every figure here is from run pass-4, the closing run of release 1.0, and is printed by ``make
 integration-figures`` from its views, its view check and its sign-off run, unless another command is

@@ -6,53 +6,54 @@ crossbar and by an eight-lane store port, and read a 128-byte row a cycle by the
 weighted round-robin arbiter per bank pair merges non-overlapping writes of one row in a cycle, and a
 register-ring slave holds the weights and conflict counters. It is one flat ASAP7 block at 1.0 GHz.
 
-![Placed cells of run pass-5, the closing run, by unit](runs/pass-5.png)
+![Placed cells of run pass-6, the closing run, by unit](runs/pass-6.png)
 
-Placed cells of run pass-5, the closing run, by unit: slices green and yellow in turn (macro n is
+Placed cells of run pass-6, the closing run, by unit: slices green and yellow in turn (macro n is
 numbered and has its slice's colour), return ports cyan, store port magenta, read path red, ring
 slave blue, conflict counters dark magenta, other logic grey, pins pink. Buffers and fill are hidden,
 which leaves the port band along the south edge dark: global placement filled it to at most 60%, and
 the port buffers, delay cells and hold buffers came after. Flat synthesis keeps unit names only on
 registers, clock gates and macros, so the crossbar logic and the swizzles are grey.
 
-Release 1.1 (run pass-5) is **not signed off**: its closing `make signoff` gave `SIGNOFF OPEN`, with
-27 checks passed and one open row in `signoff/pending`. Six pins on two routed nets are over the 320
-ps slew limit at SS, the worst at 335 ps, after three attempts (pending row and `runs/pass-5.rst`).
-Setup and hold pass in both modes at every corner: the store grant loop, which missed by 6.0 ps in
-release 1.0, has +14.2 ps now that its clock gates sit at the leaves of their branches
-(`runs/pass-5a.rst`). The project's own checks pass, each with its failing case. The run began as a
-clean clone of commit ada06ca; the ECO and every stage after it were made again in that clone after
-four flow commits, so it is not one `make signoff` from a fresh clone of the final commit
-(`runs/pass-5.rst`).
+Release 1.2 (run pass-6) is signed off by the project's sign-off command: its closing `make signoff`
+gave `SIGNOFF PASS` with 28 checks passed, an empty `signoff/pending`, and the project's own checks
+passing, each with its failing case. The six pins over the slew limit of release 1.1 are gone: the
+ECO now gives a larger drive to each driver still over the limit and routes only the changed nets
+again (`runs/eco-route.rst`), and it puts a delay cell in front of each hold endpoint that no
+threshold swap can mend. The run began as a clean clone of commit e5ab33f. Its finish stage read
+hold -1.3 ps at FF on a scan input's path, so the make was stopped before the sign-off command.
+The commit with the delay cells, 057aaa0, was then pulled into the clone, and make redid the ECO and
+every stage after it. So it is not one `make signoff` from a fresh clone of the final commit
+(`runs/pass-6.rst`).
 
 ## Targets and results
 
-Figures are from the closing `make signoff` of run pass-5 (`runs/pass-5.rst`, `runs/release-1.1.rst`)
-at commit fcc841a, on the final database with sign-off's own extraction, unless the row names another
+Figures are from the closing `make signoff` of run pass-6 (`runs/pass-6.rst`, `runs/release-1.2.rst`)
+at commit 057aaa0, on the final database with sign-off's own extraction, unless the row names another
 source. Bench figures are from the ten testbench runs of that sign-off run. The macros have only a
 typical timing view, so any figure of a path through a macro, and the power and IR drop with 2.0 mW
 a macro, are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1,000 ps, uncertainty 30 ps setup, 10 ps hold | setup +14.2 ps at SS in `func` (store grant loop, a slice hold gate), met; TT +190.3 ps, FF +243.6 ps; hold +1.6 ps at FF, +16.2 ps at SS, +10.1 ps at TT | pass-5, fcc841a |
-| Ring clock and scan shift | 10 ns | `shift`: setup +598.0 ps at SS, hold +1.6 ps at FF, met; ring clock mean 335.9 ps against 344.1 ps of `clk` at SS | pass-5, fcc841a |
-| Read latency, every macro | at most 5 cycles | 3 cycles at all 16 macros | bench `reads`, pass-5 |
-| Copy acceptance to tag | at most 6 cycles | 5 cycles | bench `copy_cases`, pass-5 |
-| Sustained copy write rate | at least 128 B/cycle | 128 B/cycle | bench `copy_workload`, pass-5 |
-| Read rate | at least 128 B/cycle | 128 B/cycle | bench `reads`, pass-5 |
-| Conflict-free 32-thread store | at most 4 cycles | 4 cycles (pitch 33: 7, no limit) | bench `stores`, pass-5 |
-| SLVT share | at most 32% of cells | 0.84% (650 of 77,300 cells; LVT 66,613, RVT 10,037) | `make vt-share`, pass-5 |
-| Static IR drop, 2.0 mW a macro | at most 3% a rail | 1.59% on VSS (11.1 mV), 1.51% on VDD (10.6 mV) (estimate) | pass-5, fcc841a |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 6 pins over the 320 ps slew limit at SS on two nets, worst 335 ps, not met (`signoff/pending`); no pin over a capacitance or fanout limit | pass-5, fcc841a |
-| DRC, routing | no class of error beyond a stock block's | 0 judged markers (35,146 in the 17 rules that stock blocks break too), router clean, LVS (pins and wiring) clean | pass-5, fcc841a |
-| Clocks | port registers within 50 ps of the mean, clock slew at most 60 ps at TT | port skew 35.8 ps, clock slew 44.0 ps, insertion 344.1 ps at SS, skew 74.8 ps | pass-5, fcc841a |
-| Utilization | 47% of the area left by macros and halos at the start | 47% at the floorplan; 60.1% of the core in the final layout | pass-5, fcc841a |
-| Cells | about 52,000 planned | 57,710 at synthesis, 77,300 placed in the final layout | pass-5, fcc841a |
-| Scan chains | 16, balanced within 10% | 16 chains of 855 flops, 10 lockup latches; every chain shifts its pattern in the final netlist | pass-5, `make scan-shift` |
-| Pin order | `flow/pin_order.txt`, south pins on M5 and M7 | 3,842 pins on their edges and layers in the written order (floorplan check) | pass-5 |
-| Power, copy workload | none | 163.0 mW at TT (estimate, with 2.0 mW a macro) | pass-5, fcc841a |
-| Outline | frozen at RTL freeze, die area at most 27,104 um2 | die 260.064 x 104.220 um (27,103.9 um2), core 257.904 x 102.060 um | pass-5, fcc841a |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1,000 ps, uncertainty 30 ps setup, 10 ps hold | setup +7.1 ps at SS in `func` (a leaf gate of the store port's active gate), met; TT +140.6 ps, FF +210.7 ps; hold +3.2 ps at FF, +23.4 ps at SS, +11.9 ps at TT | pass-6, 057aaa0 |
+| Ring clock and scan shift | 10 ns | `shift`: setup +591.0 ps at SS, hold +3.3 ps at FF, met; ring clock mean 336.5 ps against 362.6 ps of `clk` at SS | pass-6, 057aaa0 |
+| Read latency, every macro | at most 5 cycles | 3 cycles at all 16 macros | bench `reads`, pass-6 |
+| Copy acceptance to tag | at most 6 cycles | 5 cycles | bench `copy_cases`, pass-6 |
+| Sustained copy write rate | at least 128 B/cycle | 128 B/cycle | bench `copy_workload`, pass-6 |
+| Read rate | at least 128 B/cycle | 128 B/cycle | bench `reads`, pass-6 |
+| Conflict-free 32-thread store | at most 4 cycles | 4 cycles (pitch 33: 7, no limit) | bench `stores`, pass-6 |
+| SLVT share | at most 32% of cells | 0.73% (566 of 77,385 cells; LVT 66,721, RVT 10,098) | `make vt-share`, pass-6 |
+| Static IR drop, 2.0 mW a macro | at most 3% a rail | 1.59% on VSS (11.1 mV), 1.53% on VDD (10.7 mV) (estimate) | pass-6, 057aaa0 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over a limit; worst slew 308.9 ps at SS against 320, worst capacitance 15.6 fF against 23.0 | pass-6, 057aaa0 |
+| DRC, routing | no class of error beyond a stock block's | 0 judged markers (33,690 in the 17 rules that stock blocks break too), router clean, LVS (pins and wiring) clean | pass-6, 057aaa0 |
+| Clocks | port registers within 50 ps of the mean, clock slew at most 60 ps at TT | port skew 49.4 ps, clock slew 47.7 ps, insertion 362.6 ps at SS, skew 82.7 ps | pass-6, 057aaa0 |
+| Utilization | 47% of the area left by macros and halos at the start | 47% at the floorplan; 60.1% of the core in the final layout | pass-6, 057aaa0 |
+| Cells | about 52,000 planned | 57,710 at synthesis, 77,385 placed in the final layout | pass-6, 057aaa0 |
+| Scan chains | 16, balanced within 10% | 16 chains of 855 flops, 10 lockup latches; every chain shifts its pattern in the final netlist | pass-6, `make scan-shift` |
+| Pin order | `flow/pin_order.txt`, south pins on M5 and M7 | 3,842 pins on their edges and layers in the written order (floorplan check) | pass-6 |
+| Power, copy workload | none | 162.9 mW at TT (estimate, with 2.0 mW a macro) | pass-6, 057aaa0 |
+| Outline | frozen at RTL freeze, die area at most 27,104 um2 | die 260.064 x 104.220 um (27,103.9 um2), core 257.904 x 102.060 um | pass-6, 057aaa0 |
 
 ## RTL freeze and release
 
@@ -66,32 +67,33 @@ outline is unchanged.
 | Die | 260.064 | 104.220 | 27,103.9 |
 | Core | 257.904 | 102.060 | 26,321.7 |
 
-Release 1.1 is the design and flow of commit fcc841a, whose closing `make signoff` (run pass-5,
-`runs/pass-5.rst`, `runs/release-1.1.rst`) gave the figures above. The RTL is that of release 1.0.
-The flow differs in the tree stage (the grant loop's gates at the leaves), the global-route stage
-(design repair once more after timing repair, 40 ps of setup margin) and the ECO (parasitics read
-before the constraints, hold swaps under 3 ps, setup swaps under 5 ps). Later commits change only
-documents and run records, and the git tag `release-1.1` marks the last of them. It is not signed
-off, for the six pins of the pending row. Release 1.0 (commit 301ce5e, run pass-4,
-`runs/release-1.0.rst`) missed setup by 6.0 ps at one endpoint.
+Release 1.2 is the design and flow of commit 057aaa0, whose closing `make signoff` (run pass-6,
+`runs/pass-6.rst`, `runs/release-1.2.rst`) gave the figures above. The RTL is that of release 1.0.
+The flow differs from release 1.1 in the ECO: after the threshold swaps, drivers still over the slew
+limit take the next larger drive, hold endpoints still under 3 ps get an `HB1xp67` delay cell, only
+the changed nets are routed again (in a new session whenever the router stops on a pin without
+access point), and a second extraction and swap pass follow. Later commits change only documents
+and run records, and the git tag `release-1.2` marks the last of them. Release 1.1 (commit fcc841a,
+run pass-5, `runs/release-1.1.rst`) left six pins over the slew limit, and release 1.0 (commit
+301ce5e, run pass-4, `runs/release-1.0.rst`) missed setup by 6.0 ps at one endpoint.
 
 ## Status
 
-- Passed at sign-off (pass-5): lock, design, bench, coverage, mutants (96.7% and 90.0%, three survivors
+- Passed at sign-off (pass-6): lock, design, bench, coverage, mutants (96.7% and 90.0%, three survivors
   that the plan's Verification section explains), gatesim, size, equiv, rtl, structure, crossings,
-  placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, sdc,
-  constrained, exceptions and goals. Not applicable: frozen, antenna (the kit has no antenna rules),
-  rebuilt, levels, faults and record.
-- Open: electrical, six pins over the 320 ps slew limit at SS on two routed nets, worst 335 ps
-  (`signoff/pending`). Three attempts are recorded: repair at global route 40% below the limit
-  (pass-4), design repair once more at the end of that stage (pass-5) and driver threshold swaps in
-  the ECO (pass-4, pass-5). What is left needs a buffer or a larger driver on the routed layout, and
-  so an incremental detailed route, which stopped on DRT-1231 in the ECO trial.
+  placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, electrical,
+  clocks, sdc, constrained, exceptions and goals: `SIGNOFF PASS`. Not applicable: frozen, antenna (the
+  kit has no antenna rules), rebuilt, levels, faults and record. `signoff/pending` is empty.
 - The project's own checks on the final database pass: floorplan, four-state reset, SLVT share, scan
   shift through all 16 chains, and the view check at SS and FF, each with its failing case
-  (`runs/release-1.1.rst`).
+  (`runs/release-1.2.rst`).
+- Thin margins: port skew 49.4 ps against 50, setup +7.1 ps at SS, hold +3.2 ps at FF.
+- Procedure: the closing run is not one `make signoff` from a fresh clone of 057aaa0 (see above). A
+  fresh clone on 14 threads needs about 2 h 45 min.
+- Global routing from the same tree gave different results in two clones (pass-5 and pass-6), so a
+  fresh run need not repeat pass-6's layout exactly.
 - The integration note (`doc/integration.rst`) still quotes run pass-4; its figures were not made
-  again from run pass-5.
+  again from runs pass-5 or pass-6.
 
 ## Hand-off views
 
@@ -127,13 +129,13 @@ through placement (`make place`), the floorplan check with its failing case, and
 `signoff run --early` on the placed database. It takes about 15 minutes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (global and
-detailed), `make eco` (threshold swaps on the extracted routed layout), `make finish` (fill, final database, netlist,
+detailed), `make eco` (threshold swaps on the extracted routed layout; then larger drivers for nets still over the slew limit and delay cells for hold endpoints still under 3 ps, with a detailed route of only the changed nets; then a second extraction and swap pass), `make finish` (fill, final database, netlist,
 parasitics and GDS), `make views`, `make check-views` and `make check-views-fails`,
 `make integration-figures`, `make pictures`, `make drop-maps` (IR drop maps from the last sign-off
 run), `make marker-map` (the detailed router's markers by location), `make test` (bench only), `make fourstate`, `make vt-share`, `make scan-shift`, `make model`
 (outside CI), and `make signoff`, which builds every stage to GDS and the views, runs the whole
 `signoff` command with `--record`, and then the project's own checks and the view check on the final
-database. On 14 threads, run pass-5 went from synthesis to the end of detailed routing in 1 h 38 min
-(36 minutes of it detailed routing, and global routing about 37 with another run beside it for
-most of it); the ECO, finish and views take about 30 minutes, and the sign-off run took 70.
+database. On 14 threads, run pass-6 went from synthesis to the end of detailed routing in about
+70 minutes (26 of them detailed routing); the ECO took 21 minutes with its two route attempts, the
+finish stage and views 11, the sign-off run 47 and the own checks 10.
 Build products go to `build/`.
