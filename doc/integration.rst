@@ -4,13 +4,10 @@ Hatfield-SMEM integration
 ``smem`` is the shared memory of one shader core: 16 KB in 16 ``fakeregfile_128x64`` macros, written
 by two copy return ports and a store port and read a row a cycle by the load pipeline, with a
 register-ring slave for its weights and counters. It is one flat ASAP7 block of 260.064 x 104.220 um,
-and the chip places 24 copies of it. Release 1.0 is not signed off: one setup endpoint misses by
-6.0 ps (section Known misses and open items). Release 1.1 (run pass-5) meets setup and hold, and is
-not signed off either, for six pins over the slew limit. Release 1.2 (run pass-6) is signed off
-(SIGNOFF PASS). This note's figures are release 1.0's and were not made again from runs pass-5 or
-pass-6: the views of release 1.2 differ in timing, and its own figures are in the README.
+and the chip places 24 copies of it. Release 1.2 (run pass-6) is signed off: its closing sign-off
+run gave SIGNOFF PASS (section Known misses and open items). Releases 1.0 and 1.1 were not.
 
-Every figure here is from run pass-4, the closing run of release 1.0, and is printed by ``make
+Every figure here is from run pass-6, the closing run of release 1.2, and is printed by ``make
 integration-figures`` from its views, its view check and its sign-off run, unless another command is
 named. Figures that rest on the macro's typical-only view are estimates.
 
@@ -119,10 +116,10 @@ since their drops add. Sign-off feeds the block ideally at the 24 strap shapes o
 block's own share, with each macro taken as 2.0 mW (an estimate).
 
 ==== ============================= ========================================================
-Rail Drop in the block           Where
+Rail Drop in the block             Where
 ==== ============================= ========================================================
-VDD  1.5057% (10.5 mV)             ``clkbuf_1_1__f_clk_registers_6``, (54.216, 3.51) um
-VSS  1.5624% (10.9 mV)             ``_48158_``, (1.62, 38.88) um
+VDD  1.5311% (10.7 mV)             ``clkbuf_1_1__f_clk_registers_6``, (54.216, 3.51) um
+VSS  1.589% (11.1 mV)              ``_48158_``, (1.62, 38.88) um
 ==== ============================= ========================================================
 
 The block uses about half of the budget, which leaves the parent about 1.4% a rail. In run pass-1
@@ -141,18 +138,20 @@ database with its extracted parasitics. Clock gates and macros are left out.
 ============ ====== ========= ========== ========= ==========
 Clock        Corner Mean (ps) Least (ps) Most (ps) Registers
 ============ ====== ========= ========== ========= ==========
-``clk``      SS     350.7     314.4      377.8     13,455
-``clk``      TT     259.4     231.3      282.8     13,455
-``clk``      FF     208.1     184.5      230.0     13,455
-``ring_clk`` SS     335.5     324.2      347.3     239
-``ring_clk`` TT     246.0     237.2      255.6     239
-``ring_clk`` FF     196.5     189.2      205.2     239
+``clk``      SS     362.6     329.3      412.0     13,455
+``clk``      TT     269.8     244.5      311.6     13,455
+``clk``      FF     218.2     197.4      255.9     13,455
+``ring_clk`` SS     335.7     324.8      347.4     239
+``ring_clk`` TT     246.1     237.7      255.9     239
+``ring_clk`` FF     196.6     189.6      205.6     239
 ============ ====== ========= ========== ========= ==========
 
 The port budgets count from the mean, and the parent balances its own clock against it: a parent
 register whose clock arrives at the block's mean has the whole outside budget for its path to the
-pin. Sign-off's own mean arrival agrees (350.7, 259.4 and 208.1 ps for ``clk``). The ring clock's
-root delay brings its mean within 15 ps of the core clock's at every corner, for ``shift``.
+pin. Sign-off's own mean arrival agrees (362.6, 269.8 and 218.2 ps for ``clk``). The ring clock's
+root delay brings its mean within 27 ps of the core clock's at every corner, for ``shift``. The
+latest port register, ``u_store.g_entry[0].data_q[254]`` at 412.0 ps at SS, lies 49.4 ps after the
+mean, against sign-off's limit of 50.
 
 ========================================= ======== ======== ===============================
 Ports                                     Outside  Minimum  Clock
@@ -190,9 +189,9 @@ values for a sharp edge at the pin, and clock-to-output is a table of the load o
 The view check reads each model in a wrapper of the block's ports with the parent's 5%, and the
 final netlist with its SPEF and the standalone SDC. Every setup and hold time and every longest and
 shortest clock-to-output of every pin must agree within 3 ps. At the inputs the two agree within
-0.01 ps. At the outputs the model writer's tables lie up to 1.9 ps below the flat block at the 3 fF
-load (on the ring outputs at FF), so the model is that much optimistic for setup and pessimistic for
-hold there. 3 ps leaves room for that.
+0.01 ps. At the outputs the model writer's tables lie up to 2.5 ps below the flat block at the 3 fF
+load (on the scan outputs at SS), so the model is that much optimistic for setup and pessimistic for
+hold there. 3 ps leaves room for that, though less than in run pass-4 (1.9 ps).
 
 The worst pin of each interface, against the rising edge at the block's clock pin (a negative setup
 time means that the data may arrive after the edge, since the registers are clocked later):
@@ -200,22 +199,22 @@ time means that the data may arrive after the edge, since the registers are cloc
 ============ ==== ================================= =================================
 Interface    Dir  Setup or longest output, SS (ps)  Hold or shortest output, FF (ps)
 ============ ==== ================================= =================================
-``ret0``     in   156.9 (``ret0_valid``)            171.6 (``ret0_mask[14]``)
-``ret0``     out  676.6 (``ret0_ready``)            274.2 (``ret0_ready``)
-``ret1``     in   128.8 (``ret1_valid``)            176.1 (``ret1_data[553]``)
-``ret1``     out  869.0 (``ret1_ready``)            264.0 (``ret1_ready``)
-``cpl0``     out  730.6 (``cpl0_valid``)            236.8 (``cpl0_tag[0]``)
-``cpl1``     out  733.5 (``cpl1_valid``)            237.5 (``cpl1_tag[5]``)
-``st``       in   63.9 (``st_valid``)               173.2 (``st_data[100]``)
-``st``       out  729.4 (``st_done``)               257.4 (``st_done``)
-``rd``       in   -84.8 (``rd_en[11]``)             172.6 (``rd_row[77]``)
-``rd``       out  835.6 (``rd_valid[9]``)           224.2 (``rd_data[107]``)
-``ring_in``  in   299.8 (``ring_in_packet[43]``)    160.5 (``ring_in_packet[47]``)
-``ring_in``  out  567.8 (``ring_in_ready``)         258.8 (``ring_in_ready``)
-``ring_out`` in   -39.7 (``ring_out_ready``)        155.6 (``ring_out_ready``)
-``ring_out`` out  595.8 (``ring_out_packet[15]``)   232.9 (``ring_out_packet[4]``)
-``scan``     in   -146.5 (``scan_in[8]``)           177.7 (``scan_in[6]``)
-``scan``     out  492.0 (``scan_out[9]``)           227.4 (``scan_out[2]``)
+``ret0``     in   116.3 (``ret0_valid``)            181.9 (``ret0_row[2]``)
+``ret0``     out  674.8 (``ret0_ready``)            270.5 (``ret0_ready``)
+``ret1``     in   125.9 (``ret1_valid``)            181.6 (``ret1_data[497]``)
+``ret1``     out  905.6 (``ret1_ready``)            275.4 (``ret1_ready``)
+``cpl0``     out  724.2 (``cpl0_valid``)            242.7 (``cpl0_tag[4]``)
+``cpl1``     out  723.5 (``cpl1_valid``)            244.7 (``cpl1_tag[6]``)
+``st``       in   36.9 (``st_valid``)               183.4 (``st_data[93]``)
+``st``       out  723.8 (``st_done``)               263.2 (``st_done``)
+``rd``       in   -85.9 (``rd_en[11]``)             183.0 (``rd_row[50]``)
+``rd``       out  863.9 (``rd_valid[9]``)           232.8 (``rd_data[982]``)
+``ring_in``  in   330.9 (``ring_in_packet[43]``)    159.7 (``ring_in_packet[27]``)
+``ring_in``  out  563.1 (``ring_in_ready``)         257.0 (``ring_in_ready``)
+``ring_out`` in   -38.0 (``ring_out_ready``)        154.1 (``ring_out_ready``)
+``ring_out`` out  589.6 (``ring_out_packet[15]``)   233.0 (``ring_out_packet[4]``)
+``scan``     in   -153.8 (``scan_in[4]``)           183.2 (``scan_in[10]``)
+``scan``     out  502.0 (``scan_out[9]``)           234.3 (``scan_out[2]``)
 ============ ==== ================================= =================================
 
 No port path passes through a macro, so none of these figures rests on the macro's typical view.
@@ -247,8 +246,8 @@ Each ready rises at the earliest one cycle after its internal reset releases, an
 first cycle in which ready is high is taken normally.
 
 The resets have no arcs in the boundary model. Inside the block they reach only the clear pins of
-their synchronisers, bounded by 1,000 ps from the pin. The longest path is 55.4 ps for ``rst_n`` and
-45.5 ps for ``ring_rst_n`` at SS (29.9 and 23.8 ps at FF). The parent times its reset nets as
+their synchronisers, bounded by 1,000 ps from the pin. The longest path is 45.7 ps for ``rst_n`` and
+46.1 ps for ``ring_rst_n`` at SS (24.8 and 24.1 ps at FF). The parent times its reset nets as
 asynchronous.
 
 Scan
@@ -262,27 +261,25 @@ Scan
   final netlist.
 * ``scan_en`` is held at 1 in ``shift`` and at 0 in ``func`` by case analysis, so it has no timing
   arc in either mode or in the Liberty. The parent must change it with the clocks stopped, or at
-  least 662.2 ps before the next rising edge at SS (the worst path to an ``SE`` pin with its setup,
-  driven by a ``BUFx4``). At FF it needs 402.6 ps.
+  least 664.6 ps before the next rising edge at SS (the worst path to an ``SE`` pin with its setup,
+  driven by a ``BUFx4``). At FF it needs 417.8 ps.
 * In ``shift`` the budgets of ``func`` apply to every port, and half the ring period to the ring
   ports.
 
 Power
 -----
 
-On the copy workload, with the activity of the testbench run, the block draws 161.02 mW at TT
-(sign-off run of pass-4). The figure is an estimate, since the macros have only a typical view.
+On the copy workload, with the activity of the testbench run, the block draws 162.86 mW at TT
+(sign-off run of pass-6). The figure is an estimate, since the macros have only a typical view.
 
 Known misses and open items
 ---------------------------
 
-The one miss of release 1.0, as it stands in ``signoff/pending``:
-
-* Setup at SS in ``func``: -6.0 ps at one of 29,887 endpoints, the enable of a clone of a store entry
-  clock gate (``u_store.g_entry[1].u_entry_gate.u_gate_clone_3``) on the store grant loop. Every cell
-  on the path is SLVT, and the gate is clocked 162 ps before the slice register that launches into
-  it. A parent that runs the block's ``clk`` at 1.0 GHz has this path 6 ps short at the slow corner;
-  the typical and fast corners meet it.
+Release 1.2 has no miss: ``signoff/pending`` is empty and sign-off passed every check that applies.
+Its thinnest margins at sign-off are setup +7.1 ps at SS in ``func`` (a leaf gate of the store port's
+active gate), hold +3.2 ps at FF (a read path register) and port skew 49.4 ps against 50. The closing
+run's ECO and later stages were made again after one flow commit, in the clone that built the
+earlier stages (the README says how).
 
 Open items of the views:
 
@@ -291,7 +288,7 @@ Open items of the views:
   inputs have no hold check in OpenSTA (``make check-views``), where sign-off, which times them,
   finds no hold miss. The parent's own ``shift`` timing in OpenSTA misses the same paths.
 * The kit has one set of extraction rules, so the three SPEF files hold the same parasitics.
-* Hold in ``func`` is met at sign-off with 1.4 ps to spare at FF. The sign-off command's notes
+* Hold in ``func`` is met at sign-off with 3.2 ps to spare at FF. The sign-off command's notes
   on this kit (``signoff help closing``) report hold inside a block 4 to 6 ps worse in a top's flat
   timing than in the block alone, so the parent should time the block flat before it relies on the
   boundary model for hold.

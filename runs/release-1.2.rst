@@ -109,4 +109,5 @@ shift   FF      +756.3        +3.3
 ======  ======  ============  ===========
 
 Clock insertion at SS 362.6 ps (``clk``) and 336.5 ps (``ring_clk``), skew 82.7 ps. The integration
-notes still quote run pass-4; ``make integration-figures`` was not run on this run's views.
+notes quote this run: ``make integration-figures`` ran in the clone after the closing ``make
+signoff``.

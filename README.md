@@ -92,8 +92,8 @@ run pass-5, `runs/release-1.1.rst`) left six pins over the slew limit, and relea
   fresh clone on 14 threads needs about 2 h 45 min.
 - Global routing from the same tree gave different results in two clones (pass-5 and pass-6), so a
   fresh run need not repeat pass-6's layout exactly.
-- The integration note (`doc/integration.rst`) still quotes run pass-4; its figures were not made
-  again from runs pass-5 or pass-6.
+- The integration note (`doc/integration.rst`) quotes run pass-6, from `make integration-figures` in
+  its clone after the closing `make signoff`.
 
 ## Hand-off views
 
