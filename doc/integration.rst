@@ -9,7 +9,10 @@ run gave SIGNOFF PASS (section Known misses and open items). Releases 1.0 and 1.
 
 Every figure here is from run pass-6, the closing run of release 1.2, and is printed by ``make
 integration-figures`` from its views, its view check and its sign-off run, unless another command is
-named. Figures that rest on the macro's typical-only view are estimates.
+named. Run pass-7, one ``make signoff`` from a fresh clone of the release commit, made the same
+final netlist, DEF and SS boundary model byte for byte and the same sign-off figures;
+``make integration-figures`` was not run again in its clone. Figures that rest on the macro's
+typical-only view are estimates.
 
 Views
 -----

@@ -1,16 +1,19 @@
 Release 1.2
 ===========
 
-Release 1.2 of ``smem`` is the design and flow of commit 057aaa0. Its figures come from the closing
-``make signoff`` of run pass-6, in a clone beside a copy of the locked limits, on 14 threads::
+Release 1.2 of ``smem`` is the design and flow of commit 057aaa0, and the tag ``release-1.2``
+marks commit 2fa6011, whose later commits change documents and run records and no input of any
+stage. Its figures come from two closing ``make signoff`` runs, each in a clone beside a copy of the
+locked limits, on 14 threads::
 
    make signoff THREADS=14
 
-The clone started empty at commit e5ab33f and built every stage to the finish stage there. Commit
-057aaa0 was then pulled into it, and make redid the ECO, finish, views, the sign-off command and the
-project's own checks (record pass-6 says why). The stages to detailed routing have the same inputs at
-057aaa0 as at e5ab33f. The RTL is that of release 1.0. Commits after 057aaa0 change documents and run
-records, and no input of any stage.
+Run pass-7 is one ``make signoff`` from a fresh clone of 2fa6011: the clone began empty, and make
+built every stage, ran the sign-off command and the project's own checks, and exited 0, in 2 h 50
+min (record pass-7). Its synthesis netlist, routed databases, final netlist and DEF and SS boundary
+model are those of run pass-6 byte for byte, and its sign-off figures are the ones below. Run pass-6 had started empty at commit e5ab33f and built every stage to the finish
+stage; commit 057aaa0 was then pulled into it, and make redid the ECO, finish, views, the sign-off
+command and the project's own checks (record pass-6). The RTL is that of release 1.0.
 
 Verdict
 -------
@@ -19,9 +22,9 @@ Verdict
 
    SIGNOFF PASS smem: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``signoff/pending`` is empty. The design is signed off by the project's sign-off command; the
-closing run is not one ``make signoff`` from a fresh clone of 057aaa0, since the ECO and the stages
-after it were made again in the clone that began at e5ab33f.
+``signoff/pending`` is empty. The design is signed off by the project's sign-off command, in one
+``make signoff`` from a fresh clone of the release commit (run pass-7). The times in the table below
+are pass-6's; pass-7's are in its record.
 
 Sign-off checks
 ---------------

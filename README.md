@@ -15,24 +15,23 @@ which leaves the port band along the south edge dark: global placement filled it
 the port buffers, delay cells and hold buffers came after. Flat synthesis keeps unit names only on
 registers, clock gates and macros, so the crossbar logic and the swizzles are grey.
 
-Release 1.2 (run pass-6) is signed off by the project's sign-off command: its closing `make signoff`
-gave `SIGNOFF PASS` with 28 checks passed, an empty `signoff/pending`, and the project's own checks
-passing, each with its failing case. The six pins over the slew limit of release 1.1 are gone: the
-ECO now gives a larger drive to each driver still over the limit and routes only the changed nets
-again (`runs/eco-route.rst`), and it puts a delay cell in front of each hold endpoint that no
-threshold swap can mend. The run began as a clean clone of commit e5ab33f. Its finish stage read
-hold -1.3 ps at FF on a scan input's path, so the make was stopped before the sign-off command.
-The commit with the delay cells, 057aaa0, was then pulled into the clone, and make redid the ECO and
-every stage after it. So it is not one `make signoff` from a fresh clone of the final commit
-(`runs/pass-6.rst`).
+Release 1.2 is signed off by the project's sign-off command, in one `make signoff` from a fresh
+clone of the release commit (run pass-7, `runs/pass-7.rst`): `SIGNOFF PASS` with 28 checks passed,
+an empty `signoff/pending`, and the project's own checks passing, each with its failing case. The six
+pins over the slew limit of release 1.1 are gone: the ECO now gives a larger drive to each driver
+still over the limit and routes only the changed nets again (`runs/eco-route.rst`), and it puts a
+delay cell in front of each hold endpoint that no threshold swap can mend. Run pass-7 made the same
+layout as run pass-6 byte for byte, and the same sign-off figures. Pass-6 had begun at commit
+e5ab33f and taken the delay cells in part-way (`runs/pass-6.rst`); the figures and pictures here are
+named after it.
 
 ## Targets and results
 
 Figures are from the closing `make signoff` of run pass-6 (`runs/pass-6.rst`, `runs/release-1.2.rst`)
-at commit 057aaa0, on the final database with sign-off's own extraction, unless the row names another
-source. Bench figures are from the ten testbench runs of that sign-off run. The macros have only a
-typical timing view, so any figure of a path through a macro, and the power and IR drop with 2.0 mW
-a macro, are estimates.
+at commit 057aaa0, which run pass-7 repeated byte for byte from a fresh clone, on the final database
+with sign-off's own extraction, unless the row names another source. Bench figures are from the ten
+testbench runs of that sign-off run. The macros have only a typical timing view, so any figure of a
+path through a macro, and the power and IR drop with 2.0 mW a macro, are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -67,15 +66,16 @@ outline is unchanged.
 | Die | 260.064 | 104.220 | 27,103.9 |
 | Core | 257.904 | 102.060 | 26,321.7 |
 
-Release 1.2 is the design and flow of commit 057aaa0, whose closing `make signoff` (run pass-6,
-`runs/pass-6.rst`, `runs/release-1.2.rst`) gave the figures above. The RTL is that of release 1.0.
-The flow differs from release 1.1 in the ECO: after the threshold swaps, drivers still over the slew
-limit take the next larger drive, hold endpoints still under 3 ps get an `HB1xp67` delay cell, only
-the changed nets are routed again (in a new session whenever the router stops on a pin without
-access point), and a second extraction and swap pass follow. Later commits change only documents
-and run records, and the git tag `release-1.2` marks the last of them. Release 1.1 (commit fcc841a,
-run pass-5, `runs/release-1.1.rst`) left six pins over the slew limit, and release 1.0 (commit
-301ce5e, run pass-4, `runs/release-1.0.rst`) missed setup by 6.0 ps at one endpoint.
+Release 1.2 is the design and flow of commit 057aaa0, whose closing `make signoff` runs (pass-6 and,
+from a fresh clone of the tagged commit, pass-7; `runs/release-1.2.rst`) gave the figures above. The
+RTL is that of release 1.0. The flow differs from release 1.1 in the ECO: after the threshold swaps,
+drivers still over the slew limit take the next larger drive, hold endpoints still under 3 ps get an
+`HB1xp67` delay cell, only the changed nets are routed again (in a new session whenever the router
+stops on a pin without access point), and a second extraction and swap pass follow. Later commits
+change only documents and run records. The git tag `release-1.2` marks commit 2fa6011, the one that
+run pass-7 cloned; the commits after it add pass-7's records. Release 1.1 (commit fcc841a, run
+pass-5, `runs/release-1.1.rst`) left six pins over the slew limit, and release 1.0 (commit 301ce5e,
+run pass-4, `runs/release-1.0.rst`) missed setup by 6.0 ps at one endpoint.
 
 ## Status
 
@@ -88,10 +88,11 @@ run pass-5, `runs/release-1.1.rst`) left six pins over the slew limit, and relea
   shift through all 16 chains, and the view check at SS and FF, each with its failing case
   (`runs/release-1.2.rst`).
 - Thin margins: port skew 49.4 ps against 50, setup +7.1 ps at SS, hold +3.2 ps at FF.
-- Procedure: the closing run is not one `make signoff` from a fresh clone of 057aaa0 (see above). A
-  fresh clone on 14 threads needs about 2 h 45 min.
-- Global routing from the same tree gave different results in two clones (pass-5 and pass-6), so a
-  fresh run need not repeat pass-6's layout exactly.
+- Procedure: run pass-7 is one `make signoff` from a fresh clone of commit 2fa6011 (tag
+  `release-1.2`), and it exited 0 after 2 h 50 min on 14 threads.
+- Global routing from the same tree gave different results in two clones (pass-5 and pass-6), yet
+  pass-7 repeated pass-6's exactly; the cause of the first difference was not found, so a fresh run
+  may still differ from pass-6.
 - The integration note (`doc/integration.rst`) quotes run pass-6, from `make integration-figures` in
   its clone after the closing `make signoff`.
 
@@ -135,7 +136,7 @@ parasitics and GDS), `make views`, `make check-views` and `make check-views-fail
 run), `make marker-map` (the detailed router's markers by location), `make test` (bench only), `make fourstate`, `make vt-share`, `make scan-shift`, `make model`
 (outside CI), and `make signoff`, which builds every stage to GDS and the views, runs the whole
 `signoff` command with `--record`, and then the project's own checks and the view check on the final
-database. On 14 threads, run pass-6 went from synthesis to the end of detailed routing in about
-70 minutes (26 of them detailed routing); the ECO took 21 minutes with its two route attempts, the
-finish stage and views 11, the sign-off run 47 and the own checks 10.
+database. On 14 threads, run pass-7 went from synthesis to the end of detailed routing in 71
+minutes (27.5 of them detailed routing); the ECO took 20.5 minutes with its two route attempts, the
+finish stage and views 13, the sign-off run 55 and the own checks 11: 2 h 50 min in all.
 Build products go to `build/`.
