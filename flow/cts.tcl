@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] load.tcl]
 read_sdc $::env(SDC_FUNC)
 
 # The enable stays free as in placement, so that hold repair also sees the shift paths. Its setup is
-# left out here, because it is held in the functional mode and shifts at 10 ns, where sign-off times it.
+# left out here. Sign-off does not time it either, since case analysis holds scan_en in both modes;
+# the integration note gives the parent the time that it needs before a clock edge.
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock clk -max 400 [get_ports scan_en]
 set_input_delay -clock clk -min 0 [get_ports scan_en]

@@ -18,7 +18,8 @@ set_thread_count $::env(ROUTE_THREADS)
 set block [ord::get_db_block]
 
 # The enable stays free as in placement, so that hold repair also sees the shift paths. Its setup is
-# left out here, because it is held in the functional mode and shifts at 10 ns, where sign-off times it.
+# left out here. Sign-off does not time it either, since case analysis holds scan_en in both modes;
+# the integration note gives the parent the time that it needs before a clock edge.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -max 400 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]

@@ -54,12 +54,16 @@ module smem_ring_slave (
   logic        weights_start;
   logic        weights_request;
   logic        weights_ack_sync;
+  logic        weights_skip_sync;
+  logic        weights_answer;         // the core acknowledged, with or without capture
   logic        weights_hold_clk;
   logic [11:0] weights_hold;
   logic        weights_hold_current;   // hold carries the present WEIGHTS value
   logic        weights_taken;          // STATUS[1]
   logic        snapshot_request_sync;
   logic        snapshot_ack;
+  logic [1:0]  snapshot_settle;        // request synchroniser refilled after a ring reset
+  logic        snapshot_stale;         // request not yet seen low since the ring reset
   logic        snapshot_capture;
   logic        snapshot_clk;
   logic [95:0] snapshot;
@@ -72,6 +76,9 @@ module smem_ring_slave (
   // CORE DOMAIN
   logic        weights_request_sync;
   logic        weights_ack;
+  logic        weights_skip;
+  logic [1:0]  weights_settle;         // request synchroniser refilled after a core reset
+  logic        weights_stale;          // request not yet seen low since the core reset
   logic        weights_capture;
   logic        weights_core_clk;
   logic [11:0] weights_core;
@@ -213,9 +220,12 @@ module smem_ring_slave (
   end
 
   // WEIGHTS CROSSING, RING SIDE
-  // The exchange repeats for ever. After a ring reset and after every fall of the request, the
-  // request stays low for two cycles, because until then the synchronised acknowledge can still show
-  // the core before it saw the fall (a core reset drops the acknowledge and may raise it again).
+  // The exchange repeats for ever. The core answers each request with one of two acknowledges:
+  // weights_ack when it captured the hold register, weights_skip when it did not, because it found
+  // the request high on leaving reset. Only weights_ack can set STATUS[1]. After a ring reset and
+  // after every fall of the request, the request stays low for two cycles, because until then the
+  // synchronised acknowledges can still show the core before it saw the fall (a core reset drops
+  // them and may raise one again).
   smem_sync u_weights_ack_sync (
     .clk   (ring_clk),
     .reset (ring_reset),
@@ -223,7 +233,15 @@ module smem_ring_slave (
     .q     (weights_ack_sync)
   );
 
-  assign weights_start = !ring_reset & weights_wait[1] & !weights_request & !weights_ack_sync;
+  smem_sync u_weights_skip_sync (
+    .clk   (ring_clk),
+    .reset (ring_reset),
+    .d     (weights_skip),
+    .q     (weights_skip_sync)
+  );
+
+  assign weights_answer = weights_ack_sync | weights_skip_sync;
+  assign weights_start = !ring_reset & weights_wait[1] & !weights_request & !weights_answer;
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
@@ -231,7 +249,7 @@ module smem_ring_slave (
       weights_request <= 1'b0;
     end else if (weights_start) begin
       weights_request <= 1'b1;
-    end else if (weights_request & weights_ack_sync) begin
+    end else if (weights_request & weights_answer) begin
       weights_wait <= 2'b00;
       weights_request <= 1'b0;
     end else begin
@@ -271,6 +289,11 @@ module smem_ring_slave (
   end
 
   // WEIGHTS CROSSING, CORE SIDE
+  // A request that is high when the core leaves reset was raised before or during the reset, and
+  // its hold register may carry a value that WEIGHTS no longer holds. The core answers it with
+  // weights_skip and no capture, and captures only a request that rises after it has seen the
+  // request low. The synchroniser shows the request two edges after the reset ends, so the first
+  // low is believed from then on.
   smem_sync u_weights_request_sync (
     .clk   (clk),
     .reset (core_reset),
@@ -278,13 +301,27 @@ module smem_ring_slave (
     .q     (weights_request_sync)
   );
 
-  assign weights_capture = weights_request_sync & !weights_ack;
+  assign weights_capture = weights_request_sync & !weights_stale & !weights_ack;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      weights_settle <= 2'b00;
+      weights_stale <= 1'b1;
       weights_ack <= 1'b0;
+      weights_skip <= 1'b0;
     end else begin
-      weights_ack <= weights_request_sync;
+      weights_settle <= {weights_settle[0], 1'b1};
+      if (!weights_request_sync) begin
+        weights_ack <= 1'b0;
+        weights_skip <= 1'b0;
+        if (weights_settle[1]) begin
+          weights_stale <= 1'b0;
+        end
+      end else if (weights_stale) begin
+        weights_skip <= 1'b1;
+      end else begin
+        weights_ack <= 1'b1;
+      end
     end
   end
 
@@ -356,14 +393,24 @@ module smem_ring_slave (
     .q     (snapshot_request_sync)
   );
 
-  assign snapshot_capture = snapshot_request_sync & !snapshot_ack;
+  // A request that is high when the ring leaves reset was raised before or during the reset, so its
+  // hold register is older than the release. The ring acknowledges it without capture, and captures
+  // only a request that rises after it has seen the request low, which the synchroniser shows two
+  // edges after the reset ends. STATUS[0] therefore sets only at a snapshot taken after the release.
+  assign snapshot_capture = snapshot_request_sync & !snapshot_stale & !snapshot_ack;
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
+      snapshot_settle <= 2'b00;
+      snapshot_stale <= 1'b1;
       snapshot_ack <= 1'b0;
       snapshot_arrived <= 1'b0;
     end else begin
+      snapshot_settle <= {snapshot_settle[0], 1'b1};
       snapshot_ack <= snapshot_request_sync;
+      if (!snapshot_request_sync & snapshot_settle[1]) begin
+        snapshot_stale <= 1'b0;
+      end
       if (snapshot_capture) begin
         snapshot_arrived <= 1'b1;
       end

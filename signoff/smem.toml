@@ -81,8 +81,8 @@ reason = "both resets are asynchronous at the pins and enter through their own f
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.weights_request", "u_ring.weights_ack", "u_ring.snapshot_request", "u_ring.snapshot_ack"]
-reason = "request and acknowledge of the weights and counter handshakes, each through a two-flop synchroniser"
+from = ["u_ring.weights_request", "u_ring.weights_ack", "u_ring.weights_skip", "u_ring.snapshot_request", "u_ring.snapshot_ack"]
+reason = "request and acknowledges of the weights and counter handshakes, each through a two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"

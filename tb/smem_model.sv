@@ -759,6 +759,8 @@ module smem_model (
       ring_reset_low++;
       ring_release = 0;
       weights_model = '0;
+      // The counters read 0 until the first snapshot after the reset arrives
+      counter_seen = '{0, 0, 0};
     end else if (ring_in_reset) begin
       ring_release++;
       if (ring_in_ready && ring_release <= RELEASE_HOLD)

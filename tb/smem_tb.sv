@@ -1082,6 +1082,15 @@ module smem_tb;
     first_grants_after_reset(0);
     first_grants_after_reset(1);
     read_sweep(70, 3);
+
+    section("WEIGHTS written from one ring cycle before a core reset to its end");
+    for (int phase = 0; phase < 5; phase++)
+      for (int position = -1; position <= 3; position++)
+        weights_write_in_core_reset(30, position, 600 * phase, (3 * (position + 1) + phase) % 16);
+    for (int phase = 0; phase < 5; phase++)
+      for (int position = -1; position <= 0; position++)
+        weights_write_in_core_reset(100, position, 600 * phase, (5 * (position + 1) + phase) % 16);
+    read_sweep(0, 16);
   endtask
 
   // ARBITRATION AFTER A CORE RESET
@@ -1182,6 +1191,10 @@ module smem_tb;
     section("Weights of 0 reach the arbiters no earlier than the hold-off after a ring reset allows");
     for (int i = 0; i < 3; i++)
       weights_after_ring_reset(5 * i + 2, 3 * i);
+
+    section("Counters after a ring reset in mid-traffic");
+    for (int pattern = 0; pattern < 3; pattern++)
+      counters_after_ring_reset(4 * pattern + 1, pattern);
 
     for (int i = 0; i < 40; i++) begin
       ring_read(STATUS, status);
@@ -2063,6 +2076,308 @@ module smem_tb;
     if (cut_win < earliest)
       fail($sformatf("%s: a store turn ended after %0d wins in cycle %0d, so the weights of 0 were in the arbiter before cycle %0d, the earliest that the ring's hold-off and the two-flop crossing allow",
                      label, cut_wins, cut_win, earliest));
+  endtask
+
+  // RING ACCEPTANCES
+  // Core cycle of the ring edge that took each packet, by sequence number, as ring_access counts
+  // them. Inputs and ready are read before the edge updates them.
+  int ring_edge_cycle [int];
+  int ring_edge_count = 0;
+  realtime weights_written_at = 0;           // ring edge of the last WEIGHTS write taken
+  realtime rst_n_fell = 0;
+  realtime rst_n_rose = 0;
+
+  always @(posedge ring_clk)
+    if (ring_in_valid && ring_in_ready) begin
+      ring_edge_cycle[ring_edge_count] = u_model.cycle;
+      ring_edge_count++;
+      if (ring_in_packet[47:43] == NODE && ring_in_packet[42:41] == 2'd1 && ring_in_packet[39:32] == WEIGHTS)
+        weights_written_at = $realtime;
+    end
+
+  always @(negedge rst_n)
+    rst_n_fell = $realtime;
+
+  always @(posedge rst_n)
+    rst_n_rose = $realtime;
+
+  // Store turns of the macro in the cycles that rebuild_turns filled: the store wins between two ret1
+  // wins, where the store asked in every cycle between them. With a store weight of w such a turn has
+  // at least w + 1 wins, and exactly w + 1 when ret1 also asked from the second cycle after its first
+  // win on (its next sector asks no earlier). Each entry holds the wins, the first cycle and whether
+  // ret1 asked so.
+  int turn_run_wins [$];
+  int turn_run_start [$];
+  bit turn_run_exact [$];
+
+  function automatic void store_turns();
+    int previous = -1;
+    turn_run_wins.delete();
+    turn_run_start.delete();
+    turn_run_exact.delete();
+    foreach (turn_copy_wins[k]) begin
+      if (!turn_copy_wins[k])
+        continue;
+      if (previous >= 0) begin
+        bit store_asked = 1;
+        bit exact = 1;
+        for (int c = previous + 1; c < k; c++)
+          if (!turn_store_asks[c])
+            store_asked = 0;
+        for (int c = previous + 2; c <= k; c++)
+          if (!turn_copy_asks[c])
+            exact = 0;
+        if (store_asked) begin
+          turn_run_wins.push_back(k - previous - 1);
+          turn_run_start.push_back(turn_base + previous + 1);
+          turn_run_exact.push_back(exact);
+        end
+      end
+      previous = k;
+    end
+  endfunction
+
+  // WEIGHTS WRITTEN AROUND A CORE RESET
+  // Store weight 15 is in force, and the ring takes a write of store weight 2 (0x200) at a given ring
+  // edge, from the one before rst_n falls (-1) to the last one before the core leaves a reset of 30
+  // cycles (3). The ring's exchange may then be held through the reset with the old value in its hold
+  // register. In a reset of 100 cycles, with the write just before it, the ring also restarts the
+  // exchange during the reset with the new value, which the core must not take as taken. From the release, ret1 sectors and one-row
+  // beats keep both requesters asking in one macro, and STATUS is read in every ring cycle. The core
+  // holds weights of 0 (one store win a turn) until the ring sends WEIGHTS, at most 10 ring cycles
+  // after the core leaves reset, and then store weight 2 (three wins). Weight 15, which WEIGHTS no
+  // longer holds, must never reach the arbiter, and STATUS[1] must not read 1 while the core holds 0.
+  // The fall of rst_n is moved by a fraction of a ring cycle from one run to the next, so that the
+  // exchange meets the reset in different states.
+  localparam int RESET_WRITE_WATCH = 300;    // cycles of traffic after the release
+  localparam int RESET_WRITE_READS = 24;
+  localparam int WEIGHTS_BOUND_RING = 10;    // ring cycles after the core leaves reset
+
+  task automatic weights_write_in_core_reset(int cycles, int position, int phase_ps, int macro);
+    string label = $sformatf("WEIGHTS write at ring edge %0d of a %0d-cycle core reset (fall moved %0d ps), macro %0d",
+                             position, cycles, phase_ps, macro);
+    int sector_first;
+    int beat_first;
+    int core_release;
+    int bound;
+    int status_one;
+    int seqs [RESET_WRITE_READS];
+    int longest;
+    int after_bound;
+    real offset;
+    logic [31:0] status;
+
+    wait_idle();
+    set_weights(4'd0, 4'd0, 4'd15);
+    open_loss_limits();
+    sector_first = u_model.last_item(TURN_COPY_PORT) + 1;
+    beat_first = u_model.last_item(STORE) + 1;
+    feed_port = TURN_COPY_PORT;
+    feed_macro = macro;
+    feed_row = TURN_COPY_ROW;
+
+    // rst_n falls 1 ns plus the phase before ring edge 0, and a write pushed a nanosecond after an
+    // edge is taken at the next one
+    @(posedge ring_clk);
+    #1000;
+    fork
+      begin
+        repeat (position + 1) @(posedge ring_clk);
+        #1000;
+        ring_write(WEIGHTS, 32'h0000_0200);
+      end
+      begin
+        @(posedge ring_clk);
+        #(2.0 * ring_half_period - 1000.0 - real'(phase_ps));
+        rst_n = 0;
+        step(cycles);
+        #(clock_period * 0.21);
+        rst_n = 1;
+        feed_on = 1;
+        feed_beats = 1;
+        for (int i = 0; i < RESET_WRITE_READS; i++) begin
+          seqs[i] = ring_pushed;
+          ring_queue.push_back(ring_packet(NODE, 2'd0, 1'b0, STATUS, '0));
+          ring_pushed++;
+        end
+      end
+    join
+
+    step(RESET_WRITE_WATCH);
+    status_one = -1;
+    foreach (seqs[i])
+      if (status_one < 0 && u_model.ring_result.exists(seqs[i]) && u_model.ring_result[seqs[i]][1])
+        status_one = ring_edge_cycle[seqs[i]];
+    for (int i = 0; i < 20 && status_one < 0; i++) begin
+      int seq = ring_pushed;
+      ring_read(STATUS, status);
+      if (status[1])
+        status_one = ring_edge_cycle[seq];
+    end
+    feed_on = 0;
+    feed_beats = 0;
+    wait_idle();
+
+    // Read after the watch, since the edge monitors update after the branches that set the pins
+    offset = (weights_written_at - rst_n_fell) / (2.0 * ring_half_period);
+    if (offset < real'(position) || offset > real'(position) + 0.5
+        || weights_written_at > rst_n_rose + 4.0 * clock_period)
+      fail($sformatf("%s: the write was taken %.2f ring cycles after rst_n fell, outside the intended edge", label, offset));
+
+    core_release = u_model.port_ready_cycle[TURN_COPY_PORT];
+    bound = core_release + int'($ceil(WEIGHTS_BOUND_RING * 2.0 * ring_half_period / clock_period));
+
+    if (!rebuild_turns(sector_first, beat_first, label))
+      return;
+    store_turns();
+    longest = 0;
+    after_bound = 0;
+    foreach (turn_run_wins[i]) begin
+      int wins = turn_run_wins[i];
+      int start = turn_run_start[i];
+      if (turn_run_exact[i] && wins > longest)
+        longest = wins;
+      if (turn_run_exact[i] && wins > 3)
+        fail($sformatf("%s: a store turn from cycle %0d had %0d wins, so a store weight that WEIGHTS no longer holds reached the arbiter (release in cycle %0d)",
+                       label, start, wins, core_release));
+      else if (start >= bound && (wins < 3 || turn_run_exact[i] && wins != 3))
+        fail($sformatf("%s: a store turn from cycle %0d had %0d wins, more than 10 ring cycles after the core left reset in cycle %0d (3 expected)",
+                       label, start, wins, core_release));
+      else if (status_one >= 0 && start >= status_one + 2 && wins < 3)
+        fail($sformatf("%s: a store turn from cycle %0d had %0d wins, after a STATUS read taken in cycle %0d returned [1] = 1 (store weight 2 expected)",
+                       label, start, wins, status_one));
+      if (start >= bound && turn_run_exact[i])
+        after_bound++;
+    end
+    if (after_bound == 0)
+      fail($sformatf("%s: no store turn with both asking after the 10-ring-cycle bound", label));
+    if (status_one < 0)
+      fail($sformatf("%s: STATUS[1] still 0 after %0d reads", label, RESET_WRITE_READS + 20));
+    $display("%s: taken %.2f ring cycles after rst_n fell; release in cycle %0d, STATUS[1] first read 1 in cycle %0d, %0d store turns, longest with both asking %0d wins",
+             label, offset, core_release, status_one, turn_run_wins.size(), longest);
+  endtask
+
+  // COUNTERS AFTER A RING RESET
+  // Store weight 4, with ret1 sectors and one-row beats asking in one macro, so CONFLICTS_STORE rises
+  // at every ret1 win. The ring is reset for 600 ns with the core traffic going on. From the release,
+  // one read is taken in every ring cycle: STATUS for 20 cycles and then CONFLICTS_STORE (pattern 0),
+  // CONFLICTS_STORE alone (1), or the two in turn (2). A counter read returns 0 until the first
+  // snapshot after the release has arrived, and from then on it is at most 150 ns old: no less than
+  // the store's losses up to 150 ns before the edge that took it. The losses come from the grants
+  // seen at the pins, anchored to a read taken after the traffic has ended and a snapshot has
+  // followed. The first read that shows the arrival (STATUS[0] = 1 or a count above 0) is taken
+  // within SNAPSHOT_BOUND_RING ring cycles after the ring leaves reset.
+  localparam int RING_RESET_NS = 600;
+  localparam int RING_RESET_READS = 40;
+  localparam int SNAPSHOT_BOUND_RING = 11;   // ring cycles after the internal release
+
+  task automatic counters_after_ring_reset(int macro, int pattern);
+    string label = $sformatf("counters after a ring reset, macro %0d, read pattern %0d", macro, pattern);
+    int sector_first;
+    int beat_first;
+    int seqs [RING_RESET_READS];
+    bit is_status [RING_RESET_READS];
+    int release_cycle;
+    int arrival;
+    int final_count;
+    int total;
+    int losses_until [int];
+    int fresh;
+    int zero;
+    logic [31:0] value;
+
+    wait_idle();
+    set_weights(4'd0, 4'd0, 4'd4);
+    open_loss_limits();
+    sector_first = u_model.last_item(TURN_COPY_PORT) + 1;
+    beat_first = u_model.last_item(STORE) + 1;
+    feed_port = TURN_COPY_PORT;
+    feed_macro = macro;
+    feed_row = TURN_COPY_ROW;
+    feed_on = 1;
+    feed_beats = 1;
+    step(300);
+
+    #(clock_period * 0.43);
+    ring_rst_n = 0;
+    step(RING_RESET_NS);
+    ring_rst_n = 1;
+    for (int i = 0; i < RING_RESET_READS; i++) begin
+      is_status[i] = pattern == 0 ? i < 20 : pattern == 2 && i % 2 == 0;
+      seqs[i] = ring_pushed;
+      ring_queue.push_back(ring_packet(NODE, 2'd0, 1'b0, is_status[i] ? STATUS : CONFLICTS_RET0 + 8'd2, '0));
+      ring_pushed++;
+    end
+    // The internal reset releases at the fourth ring edge after ring_rst_n rises
+    repeat (4) @(posedge ring_clk);
+    release_cycle = u_model.cycle;
+    while (!u_model.ring_result.exists(seqs[RING_RESET_READS - 1]) && u_model.cycle < release_cycle + 2000)
+      step();
+    feed_on = 0;
+    feed_beats = 0;
+    wait_idle();
+    step(int'(SNAPSHOT_AGE_PS / clock_period) + 10);
+    ring_read(CONFLICTS_RET0 + 8'd2, value);
+    final_count = int'(value);
+
+    if (!rebuild_turns(sector_first, beat_first, label))
+      return;
+    total = 0;
+    foreach (turn_copy_wins[k])
+      if (turn_copy_wins[k] && turn_store_asks[k])
+        total++;
+    begin
+      int count = final_count - total;
+      foreach (turn_copy_wins[k]) begin
+        if (turn_copy_wins[k] && turn_store_asks[k])
+          count++;
+        losses_until[turn_base + k] = count;
+      end
+    end
+
+    arrival = -1;
+    fresh = 0;
+    zero = 0;
+    for (int i = 0; i < RING_RESET_READS; i++) begin
+      int taken;
+      int age_from;
+      int least;
+      logic [47:0] response;
+      if (!u_model.ring_result.exists(seqs[i]) || !ring_edge_cycle.exists(seqs[i])) begin
+        fail($sformatf("%s: read %0d after the release got no response", label, i));
+        return;
+      end
+      response = u_model.ring_result[seqs[i]];
+      taken = ring_edge_cycle[seqs[i]];
+      if (is_status[i]) begin
+        if (response[0] && arrival < 0)
+          arrival = taken;
+        continue;
+      end
+      age_from = taken - int'(SNAPSHOT_AGE_PS / clock_period);
+      least = age_from < turn_base ? final_count - total : losses_until[age_from];
+      if (response[31:0] == 0 && arrival < 0) begin
+        zero++;
+        continue;
+      end
+      if (arrival < 0)
+        arrival = taken;
+      if (int'(response[31:0]) < least)
+        fail($sformatf("%s: CONFLICTS_STORE taken in cycle %0d read %0d, but the store had lost %0d cycles by cycle %0d, 150 ns before (arrival first seen in cycle %0d)",
+                       label, taken, response[31:0], least, age_from, arrival));
+      else
+        fresh++;
+    end
+    if (arrival < 0)
+      fail($sformatf("%s: no read showed a snapshot in the %0d ring cycles after the release", label, RING_RESET_READS));
+    else if (arrival > release_cycle + int'($ceil(SNAPSHOT_BOUND_RING * 2.0 * ring_half_period / clock_period)))
+      fail($sformatf("%s: the first read that showed a snapshot was taken in cycle %0d, more than %0d ring cycles after the release in cycle %0d",
+                     label, arrival, SNAPSHOT_BOUND_RING, release_cycle));
+    if (fresh == 0)
+      fail($sformatf("%s: no counter read after the snapshot arrived", label));
+    $display("%s: release in cycle %0d, snapshot first seen in cycle %0d (%.1f ring cycles), %0d counter reads of 0 before it and %0d fresh after it, final count %0d",
+             label, release_cycle, arrival, real'(arrival - release_cycle) * clock_period / (2.0 * ring_half_period),
+             zero, fresh, final_count);
   endtask
 
   task automatic run_arbitration();
