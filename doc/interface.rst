@@ -104,7 +104,7 @@ Transfers
 
 A transfer takes place at a rising edge of its clock at which valid (or ``rd_en[m]``) and ready are both
 high. Ready does not depend on valid in the same cycle, and the sender must not wait for ready before
-raising valid.
+raising valid. Valid may fall, and the offer may change, before the transfer takes place.
 
 Copy return ports
 ~~~~~~~~~~~~~~~~~
@@ -124,8 +124,8 @@ Store port
 * A beat writes ``st_data`` lane l to the word at lane l's address, for each lane whose
   ``st_lane_en`` bit is set. When two enabled lanes of a beat have the same address, the higher lane is
   written and the lower one is not.
-* The port holds up to two beats beyond the one being written. With no contention it accepts a beat
-  every cycle.
+* The port holds up to ``REPLAY_DEPTH`` beats (2 as delivered) beyond the one being written. With no
+  contention and ``REPLAY_DEPTH`` 2 or more it accepts a beat every cycle.
 * ``st_done`` pulses for one cycle per accepted beat, in acceptance order, when every lane of the beat
   is written. A beat with no lane enabled still gives its pulse. Without contention the pulse is at the
   pins in cycle 4 of the beat.
@@ -182,15 +182,17 @@ a beat with no lane enabled              nothing is written; ``st_done`` pulses 
 Arbitration and waiting
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each macro has its own arbiter over three requesters: ``ret0``, ``ret1`` and the store port. A
-requester asks for one row of the macro at a time. The arbiter grants, in each cycle, a winner in
-weighted round-robin order and then, in round-robin order after the winner, every other requester
-whose words lie in the winner's row and overlap no word already granted in that cycle. A weight field
-w (WEIGHTS register) gives the requester w+1 wins a turn, and a turn also ends when a lowered weight
-has already been used up. A requester that asks for a row of a macro loses at most
-(w_a + 1) + (w_b + 1) cycles in a row, where w_a and w_b are the other two requesters' weights, and is
-granted in the cycle after at the latest. At any weights it is therefore granted within 33 cycles. A sector needs one grant in each macro it
-writes, and a beat one grant for each distinct row that it writes in a macro.
+Each macro has its own arbiter over three requesters: ``ret0``, ``ret1`` and the store port. A requester
+asks for one row of the macro at a time. The arbiter grants, in each cycle, a winner in weighted
+round-robin order and then, in round-robin order after the winner, every other requester whose words lie
+in the winner's row and overlap no word already granted in that cycle. The round-robin order is
+``ret0``, ``ret1``, store. A weight field w (WEIGHTS register) gives the requester w+1 wins a turn, and
+a turn also ends when a lowered weight has already been used up. When the holder of the turn does not
+ask, the next asking requester in that order wins and starts its own turn. A requester that asks for a
+row of a macro loses at most (w_a + 1) + (w_b + 1) cycles in a row, where w_a and w_b are the other two
+requesters' weights, and is granted in the cycle after at the latest. At any weights it is therefore
+granted within 33 cycles. A sector needs one grant in each macro it writes, and a beat one grant for
+each distinct row that it writes in a macro.
 
 Losing requests wait in the block. Nothing is visible at the ports but the later completion and the
 ports' ready, which falls when a port's holding registers are full.
@@ -213,12 +215,12 @@ Bits       Field     Meaning
 42:41      kind      0 read request, 1 write request, 2 read response, 3 write acknowledge
 40         error     set in a response to an unknown address or to a write of a read-only register
 39:32      address   register address
-31:0       data      write data, read data, or the written data in an acknowledge
+31:0       data      write data, read data, or the data of an acknowledge
 ========== ========= =============================================================================
 
-A request (kind 0 or 1) whose node equals ``ring_in_node`` is answered in place: it leaves the block
-as a response of the same node and address, kind 2 or 3. A read response carries the register as it
-was before the edge that took the request, and a write acknowledge carries the written data. Every
+A request (kind 0 or 1) whose node equals ``ring_in_node`` is answered in place: it leaves the block as
+a response of the same node and address, kind 2 or 3. A read response carries the register as it was
+before the edge that took the request, and a write acknowledge carries the request's 32 data bits. Every
 error response carries data 0. The error bit of a request is ignored. Every other packet, responses
 included, leaves unchanged.
 
@@ -233,15 +235,20 @@ Address Name                Type Reset   Contents
 0x02    ``CONFLICTS_RET1``  ro   0       the same for ``ret1``
 0x03    ``CONFLICTS_STORE`` ro   0       the same for the store port
 0x04    ``STATUS``          ro   0       [0] a counter snapshot has arrived since the ring reset,
-                                         [1] the core holds the present ``WEIGHTS`` value
+                                         [1] the core has taken the present ``WEIGHTS`` value,
+                                         [31:2] read 0
 ======= =================== ==== ======= ==========================================================
 
-The counters are kept in the core, count modulo 2^32, and are cleared by a core reset. The ring reads
-a snapshot of them, which the core sends again after every exchange, so a counter read is at most
-150 ns old. Until the first snapshot after a ring reset has arrived (``STATUS[0]`` = 0) the counters
-read 0. A new ``WEIGHTS`` value reaches the arbiters within 10 ring cycles. ``STATUS[1]`` sets when the
-core acknowledges an exchange that started after the last ``WEIGHTS`` write, and a write or a ring
-reset clears it. A write to a read-only or unknown address writes nothing and returns
+The counters are kept in the core, count modulo 2^32, and are cleared by a core reset. The ring reads a
+snapshot of them, which the core sends again after every exchange, so a counter read is at most 150 ns
+old. During a core reset a counter read returns the last snapshot from before the reset, and for 150 ns
+after the reset ends it may still do so. Until the first snapshot after a ring reset has arrived
+(``STATUS[0]`` = 0) the counters read 0. A new ``WEIGHTS`` value reaches the arbiters within 10 ring
+cycles. ``STATUS[1]`` sets when the core takes the value of an exchange that started after the last
+``WEIGHTS`` write, and a write or a ring reset clears it. A core reset does not clear ``STATUS[1]``,
+although the core then holds weights of 0 until the ring sends ``WEIGHTS`` again. While the core is out
+of reset, ``STATUS[1]`` sets within 10 ring cycles after the write, and ``STATUS[0]`` within 11 ring
+cycles after the ring leaves reset. A write to a read-only or unknown address writes nothing and returns
 error = 1, and a read of an unknown address returns 0 with error = 1.
 
 Resets
@@ -261,8 +268,7 @@ reset.
   survive, and nothing else is written during or because of the reset.
 * A core reset clears the conflict counters and sets the core's copy of the weights to 0 until the ring
   sends ``WEIGHTS`` again, which it does within 10 ring cycles after the core leaves reset. The ring
-  domain and its registers are untouched, and a ring read during a core reset returns the last
-  snapshot.
+  domain and its registers are untouched.
 * A ring reset empties the ring stage, drops the packets in it, and sets ``WEIGHTS`` and ``STATUS`` to 0.
   The core takes the weights of 0 at the next exchange. Core traffic, the counters and memory are
   untouched.

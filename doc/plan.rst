@@ -163,6 +163,10 @@ Core        257.904   102.060    26,321.7
 The core is inset by 1.08 um on every side. Later RTL changes need a reason from a report, a review
 or a failing test, and keep this outline.
 
+The rule leaves out that inset, about 780 um2. The freeze netlist's cells therefore start at 48.8% of
+the 18,886 um2 that the macros and halos leave in the core (floorplan check, run pass-1), against the
+47% of the specification. The miss is listed in ``signoff/pending``.
+
 Macro row:
 
 * All 16 macros are R0 (pins on the west edge, M4), in bank-pair order from west to east, their north
@@ -348,12 +352,13 @@ The ring ports have half the ring period outside, 5,000 ps, and a single registe
 
 The weights (12 bits, ring to core) and the counter snapshot (96 bits, core to ring) cross by
 four-phase request and acknowledge, with the data held stable while the request is high and captured
-on the synchronised request. The request passes a two-flop ``smem_sync``, so the capture comes at
-least two destination edges after the request leaves (2 ns in the core, 20 ns in the ring). The data,
-requests and acknowledges are bounded by one core period (``set_max_delay 1000
--ignore_clock_latency`` in the SDC's picoseconds) with ``set_false_path -hold``, which keeps the data
-settled well before the earliest capture.
-``rst_n`` and ``ring_rst_n`` get the same bound to the synchronisers' clear pins.
+on the synchronised request. The core answers a weights request with one of two acknowledges, one
+after a capture and one without (section Resets), each through its own synchroniser. The request passes
+a two-flop ``smem_sync``, so the capture comes at least two destination edges after the request leaves
+(2 ns in the core, 20 ns in the ring). The data, requests and acknowledges are bounded by one core
+period (``set_max_delay 1000 -ignore_clock_latency`` in the SDC's picoseconds), which keeps the data
+settled well before the earliest capture. The crossings keep their hold checks. ``rst_n`` and
+``ring_rst_n`` get the same bound to the synchronisers' clear pins.
 
 Clocking
 --------
@@ -459,6 +464,34 @@ asynchronous at the pin.
 * A ring reset alone empties the ring stage and sets ``WEIGHTS`` and ``STATUS`` to 0. Its weights
   request stays low for at least 2 ring cycles before the exchange restarts, and its hold register is
   not reset. Core traffic, counters and memory are untouched.
+* A request that a side finds high when it leaves its own reset was raised before or during that
+  reset, so its hold register may carry a value that is no longer current. The side acknowledges it
+  without capture and captures only a request that rises after it has seen the request low. Its
+  synchroniser shows the other side two edges after the release, and a low is believed from then on.
+  The core answers such a weights request with ``weights_skip``, which the ring takes as an
+  acknowledge but which never sets ``STATUS[1]``. The ring answers such a snapshot request with its
+  ordinary acknowledge and leaves ``STATUS[0]`` clear, so the first snapshot that it takes was made
+  after its release.
+
+The bounds of the interface follow from the handshakes. A change crosses a synchroniser and reaches the
+logic behind it at the third destination edge, which is at most 3 ns in the core and 30 ns in the
+ring.
+
+* A new ``WEIGHTS`` value is in the arbiters within 10 ring cycles. At worst the write meets an
+  exchange that started at the same edge with the old value. The ring sees its acknowledge 3 ring
+  cycles later, keeps the request low for 3 more until the acknowledge's fall has crossed back, and
+  the core captures the new value 3 ns after the next rise, 6 ring cycles and 3 ns after the write.
+  ``STATUS[1]`` sets at the third ring edge after the capture, the 9th after the write, so a read
+  taken at the 10th edge returns 1.
+* After a core reset the core holds the weights again within 10 ring cycles. At worst the request is
+  high when the core leaves reset. The core raises ``weights_skip`` 3 ns after the release, the ring
+  drops the request at the third ring edge after that and raises it again 3 ring cycles later, and the
+  core captures 3 ns after the rise, at most 7 ring cycles after the release.
+* ``STATUS[0]`` sets within 11 ring cycles after the ring leaves reset. At worst the core's request is
+  high at the release. The ring acknowledges it at the third ring edge, the core drops it 3 ns later
+  and raises it with a new snapshot 41 core cycles after that, 74 ns after the release, and the ring
+  captures it at the tenth ring edge. A read taken at the 11th edge returns ``STATUS[0]`` = 1, as
+  the bench's ``ring_reset`` run reads it.
 
 The port-level behaviour is given in Hatfield-SMEM interface, section Resets.
 
