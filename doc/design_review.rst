@@ -358,3 +358,14 @@ placed, after both reviews.
        eco-route).
      - sign-off slack
      - pass: six delay cells; hold +3.2 ps at FF at sign-off (run pass-6)
+   * - D13
+     - A side that leaves its own reset captures a request that the other side raised before or during
+       that reset. After a core reset the core took a weights value that ``WEIGHTS`` no longer held,
+       for 40 to 60 cycles, and after a ring reset ``STATUS[0]`` set on a snapshot from before the
+       reset, so ``CONFLICTS_STORE`` read a count over 500 ns old.
+     - serious
+     - A request found high on leaving reset is acknowledged without capture, by a second weights
+       acknowledge that never sets ``STATUS[1]`` (plan, section Resets).
+     - bench ``core_reset`` and ``ring_reset``
+     - pass: both runs pass in the sign-off of run pass-8, and their new checks fail on the RTL
+       before the fix (record pass-8)

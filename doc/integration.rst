@@ -4,15 +4,14 @@ Hatfield-SMEM integration
 ``smem`` is the shared memory of one shader core: 16 KB in 16 ``fakeregfile_128x64`` macros, written
 by two copy return ports and a store port and read a row a cycle by the load pipeline, with a
 register-ring slave for its weights and counters. It is one flat ASAP7 block of 260.064 x 104.220 um,
-and the chip places 24 copies of it. Release 1.2 (run pass-6) is signed off: its closing sign-off
-run gave SIGNOFF PASS (section Known misses and open items). Releases 1.0 and 1.1 were not.
+and the chip places 24 copies of it. Release 1.3 (run pass-8) is signed off: its closing sign-off
+run gave SIGNOFF PASS, with one target of the project's own missed (section Known misses and open
+items). Release 1.3 mends the register ring's crossings after a reset of one domain, which release
+1.2 had wrong (Hatfield-SMEM design review, row D13).
 
-Every figure here is from run pass-6, the closing run of release 1.2, and is printed by ``make
+Every figure here is from run pass-8, the closing run of release 1.3, and is printed by ``make
 integration-figures`` from its views, its view check and its sign-off run, unless another command is
-named. Run pass-7, one ``make signoff`` from a fresh clone of the release commit, made the same
-final netlist, DEF and SS boundary model byte for byte and the same sign-off figures;
-``make integration-figures`` was not run again in its clone. Figures that rest on the macro's
-typical-only view are estimates.
+named. Figures that rest on the macro's typical-only view are estimates.
 
 Views
 -----
@@ -121,11 +120,11 @@ block's own share, with each macro taken as 2.0 mW (an estimate).
 ==== ============================= ========================================================
 Rail Drop in the block             Where
 ==== ============================= ========================================================
-VDD  1.5311% (10.7 mV)             ``clkbuf_1_1__f_clk_registers_6``, (54.216, 3.51) um
-VSS  1.589% (11.1 mV)              ``_48158_``, (1.62, 38.88) um
+VDD  1.494% (10.5 mV)              ``clk_registers_13_buffer``, (109.026, 3.51) um
+VSS  1.5346% (10.7 mV)             ``clkbuf_0_g_slice[7].u_slice.g_port[0].hold_clk``, (119.934, 41.04) um
 ==== ============================= ========================================================
 
-The block uses about half of the budget, which leaves the parent about 1.4% a rail. In run pass-1
+The block uses about half of the budget, which leaves the parent about 1.5% a rail. In run pass-1
 the M5 straps of an earlier grid did not reach the top row below the macros, and ``VSS`` dropped
 44.56% there (record grid-trial).
 
@@ -141,20 +140,20 @@ database with its extracted parasitics. Clock gates and macros are left out.
 ============ ====== ========= ========== ========= ==========
 Clock        Corner Mean (ps) Least (ps) Most (ps) Registers
 ============ ====== ========= ========== ========= ==========
-``clk``      SS     362.6     329.3      412.0     13,455
-``clk``      TT     269.8     244.5      311.6     13,455
-``clk``      FF     218.2     197.4      255.9     13,455
-``ring_clk`` SS     335.7     324.8      347.4     239
-``ring_clk`` TT     246.1     237.7      255.9     239
-``ring_clk`` FF     196.6     189.6      205.6     239
+``clk``      SS     337.1     305.7      373.6     13,458
+``clk``      TT     247.6     222.6      280.4     13,458
+``clk``      FF     197.5     176.0      228.4     13,458
+``ring_clk`` SS     330.4     320.6      340.4     243
+``ring_clk`` TT     242.8     235.2      250.7     243
+``ring_clk`` FF     193.7     187.4      200.4     243
 ============ ====== ========= ========== ========= ==========
 
 The port budgets count from the mean, and the parent balances its own clock against it: a parent
 register whose clock arrives at the block's mean has the whole outside budget for its path to the
-pin. Sign-off's own mean arrival agrees (362.6, 269.8 and 218.2 ps for ``clk``). The ring clock's
-root delay brings its mean within 27 ps of the core clock's at every corner, for ``shift``. The
-latest port register, ``u_store.g_entry[0].data_q[254]`` at 412.0 ps at SS, lies 49.4 ps after the
-mean, against sign-off's limit of 50.
+pin. Sign-off's own mean arrival agrees (337.1, 247.6 and 197.5 ps for ``clk``). The ring clock's
+root delay brings its mean within 7 ps of the core clock's at every corner, for ``shift``. The
+latest port register at SS in sign-off's clocks check, ``u_store.g_entry[1].addr_q[41]`` at
+369.1 ps, lies 32.0 ps after the mean, against sign-off's limit of 50.
 
 ========================================= ======== ======== ===============================
 Ports                                     Outside  Minimum  Clock
@@ -192,9 +191,9 @@ values for a sharp edge at the pin, and clock-to-output is a table of the load o
 The view check reads each model in a wrapper of the block's ports with the parent's 5%, and the
 final netlist with its SPEF and the standalone SDC. Every setup and hold time and every longest and
 shortest clock-to-output of every pin must agree within 3 ps. At the inputs the two agree within
-0.01 ps. At the outputs the model writer's tables lie up to 2.5 ps below the flat block at the 3 fF
-load (on the scan outputs at SS), so the model is that much optimistic for setup and pessimistic for
-hold there. 3 ps leaves room for that, though less than in run pass-4 (1.9 ps).
+0.01 ps. At the outputs the model writer's tables lie up to 2.0 ps below the flat block at the 3 fF
+load (on ``ring_out_packet`` at FF), so the model is that much optimistic for setup and pessimistic
+for hold there. 3 ps leaves room for that.
 
 The worst pin of each interface, against the rising edge at the block's clock pin (a negative setup
 time means that the data may arrive after the edge, since the registers are clocked later):
@@ -202,22 +201,22 @@ time means that the data may arrive after the edge, since the registers are cloc
 ============ ==== ================================= =================================
 Interface    Dir  Setup or longest output, SS (ps)  Hold or shortest output, FF (ps)
 ============ ==== ================================= =================================
-``ret0``     in   116.3 (``ret0_valid``)            181.9 (``ret0_row[2]``)
-``ret0``     out  674.8 (``ret0_ready``)            270.5 (``ret0_ready``)
-``ret1``     in   125.9 (``ret1_valid``)            181.6 (``ret1_data[497]``)
-``ret1``     out  905.6 (``ret1_ready``)            275.4 (``ret1_ready``)
-``cpl0``     out  724.2 (``cpl0_valid``)            242.7 (``cpl0_tag[4]``)
-``cpl1``     out  723.5 (``cpl1_valid``)            244.7 (``cpl1_tag[6]``)
-``st``       in   36.9 (``st_valid``)               183.4 (``st_data[93]``)
-``st``       out  723.8 (``st_done``)               263.2 (``st_done``)
-``rd``       in   -85.9 (``rd_en[11]``)             183.0 (``rd_row[50]``)
-``rd``       out  863.9 (``rd_valid[9]``)           232.8 (``rd_data[982]``)
-``ring_in``  in   330.9 (``ring_in_packet[43]``)    159.7 (``ring_in_packet[27]``)
-``ring_in``  out  563.1 (``ring_in_ready``)         257.0 (``ring_in_ready``)
-``ring_out`` in   -38.0 (``ring_out_ready``)        154.1 (``ring_out_ready``)
-``ring_out`` out  589.6 (``ring_out_packet[15]``)   233.0 (``ring_out_packet[4]``)
-``scan``     in   -153.8 (``scan_in[4]``)           183.2 (``scan_in[10]``)
-``scan``     out  502.0 (``scan_out[9]``)           234.3 (``scan_out[2]``)
+``ret0``     in   137.0 (``ret0_valid``)            162.8 (``ret0_data[570]``)
+``ret0``     out  719.4 (``ret0_ready``)            254.8 (``ret0_ready``)
+``ret1``     in   150.0 (``ret1_valid``)            162.5 (``ret1_data[668]``)
+``ret1``     out  693.3 (``ret1_ready``)            244.1 (``ret1_ready``)
+``cpl0``     out  648.8 (``cpl0_valid``)            229.7 (``cpl0_tag[0]``)
+``cpl1``     out  628.9 (``cpl1_valid``)            227.8 (``cpl1_tag[6]``)
+``st``       in   44.5 (``st_valid``)               162.8 (``st_data[125]``)
+``st``       out  707.5 (``st_ready``)              244.5 (``st_done``)
+``rd``       in   -78.9 (``rd_en[4]``)              162.2 (``rd_row[45]``)
+``rd``       out  785.4 (``rd_ready``)              212.1 (``rd_valid[4]``)
+``ring_in``  in   312.1 (``ring_in_packet[39]``)    158.7 (``ring_in_packet[25]``)
+``ring_in``  out  569.6 (``ring_in_ready``)         256.2 (``ring_in_ready``)
+``ring_out`` in   -7.5 (``ring_out_ready``)         151.7 (``ring_out_ready``)
+``ring_out`` out  594.2 (``ring_out_packet[32]``)   230.9 (``ring_out_packet[9]``)
+``scan``     in   -156.3 (``scan_in[9]``)           167.1 (``scan_in[14]``)
+``scan``     out  474.1 (``scan_out[5]``)           213.2 (``scan_out[2]``)
 ============ ==== ================================= =================================
 
 No port path passes through a macro, so none of these figures rests on the macro's typical view.
@@ -249,49 +248,49 @@ Each ready rises at the earliest one cycle after its internal reset releases, an
 first cycle in which ready is high is taken normally.
 
 The resets have no arcs in the boundary model. Inside the block they reach only the clear pins of
-their synchronisers, bounded by 1,000 ps from the pin. The longest path is 45.7 ps for ``rst_n`` and
-46.1 ps for ``ring_rst_n`` at SS (24.8 and 24.1 ps at FF). The parent times its reset nets as
+their synchronisers, bounded by 1,000 ps from the pin. The longest path is 48.3 ps for ``rst_n`` and
+39.4 ps for ``ring_rst_n`` at SS (26.1 and 20.6 ps at FF). The parent times its reset nets as
 asynchronous.
 
 Scan
 ----
 
 * 16 chains from ``scan_in[k]`` to ``scan_out[k]``, with chain k's ports over the k-th sixteenth of
-  the north edge. The chains hold 855 flops each, and 10 ``DLLx1`` lockup latches sit at the
-  changes of clock domain, two in each of chains 5 to 9.
+  the north edge. The chains hold 855 or 856 flops each, and 8 ``DLLx1`` lockup latches sit at the
+  changes of clock domain, two in each of chains 6 to 9.
 * Shifting runs at up to 100 MHz on both clocks with ``scan_en`` at 1. The flops have only QN, so
   every chain inverts at each stage. ``make scan-shift`` shifts a pattern through every chain of the
   final netlist.
 * ``scan_en`` is held at 1 in ``shift`` and at 0 in ``func`` by case analysis, so it has no timing
   arc in either mode or in the Liberty. The parent must change it with the clocks stopped, or at
-  least 664.6 ps before the next rising edge at SS (the worst path to an ``SE`` pin with its setup,
-  driven by a ``BUFx4``). At FF it needs 417.8 ps.
+  least 717.8 ps before the next rising edge at SS (the worst path to an ``SE`` pin with its setup,
+  driven by a ``BUFx4``). At FF it needs 373.1 ps.
 * In ``shift`` the budgets of ``func`` apply to every port, and half the ring period to the ring
   ports.
 
 Power
 -----
 
-On the copy workload, with the activity of the testbench run, the block draws 162.86 mW at TT
-(sign-off run of pass-6). The figure is an estimate, since the macros have only a typical view.
+On the copy workload, with the activity of the testbench run, the block draws 162.71 mW at TT
+(sign-off run of pass-8). The figure is an estimate, since the macros have only a typical view.
 
 Known misses and open items
 ---------------------------
 
-Release 1.2 has no miss: ``signoff/pending`` is empty and sign-off passed every check that applies.
-Its thinnest margins at sign-off are setup +7.1 ps at SS in ``func`` (a leaf gate of the store port's
-active gate), hold +3.2 ps at FF (a read path register) and port skew 49.4 ps against 50. The closing
-run's ECO and later stages were made again after one flow commit, in the clone that built the
-earlier stages (the README says how).
+Sign-off passed every check that applies. One target of the project's own is missed: the cells
+start at 48.8% of the area that the macros and halos leave, against 47%, because the die was sized
+without the core's 1.08 um inset. The outline is frozen, and the parent sees nothing of it. The
+thinnest margins at sign-off are setup +5.5 ps at SS in ``func`` (a leaf gate of the store port's
+active gate) and hold +3.0 ps at FF (``st_data[138]`` into a store entry register).
 
 Open items of the views:
 
 * In ``shift``, OpenSTA passes no edge through a clock gate whose ``SE`` is held at 1, so the
-  registers behind the gates are not timed there. With ``smem_shift.sdc``, 13,402 of the 13,680 scan
+  registers behind the gates are not timed there. With ``smem_shift.sdc``, 13,403 of the 13,689 scan
   inputs have no hold check in OpenSTA (``make check-views``), where sign-off, which times them,
   finds no hold miss. The parent's own ``shift`` timing in OpenSTA misses the same paths.
 * The kit has one set of extraction rules, so the three SPEF files hold the same parasitics.
-* Hold in ``func`` is met at sign-off with 3.2 ps to spare at FF. The sign-off command's notes
+* Hold in ``func`` is met at sign-off with 3.0 ps to spare at FF. The sign-off command's notes
   on this kit (``signoff help closing``) report hold inside a block 4 to 6 ps worse in a top's flat
   timing than in the block alone, so the parent should time the block flat before it relies on the
   boundary model for hold.

@@ -598,14 +598,11 @@ own scripts        scan shift simulation through every chain, four-state Icarus 
                    sign-off's own clocks check, so no script repeats them.
 ================== ===================================================================================
 
-Three mutants survive the mutants check. Two can't be told apart at the ports, and the third changes
-only timing that the interface leaves open:
+Two mutants survive the mutants check (run pass-8). One can't be told apart at the ports, and the
+other changes only timing that the interface leaves open:
 
 * Slice 15's write enable without its reset (mutant 17) raises the write enable for the first reset
   cycle only, with a write mask of zero, so nothing is written and the bypass is reset too.
-* The weights capture without its acknowledge term (mutant 108) captures again while the request is
-  high, but the held weights only change while the request is low, so every capture stores the same
-  value as long as two core edges fit in a ring cycle.
 * The hold-off counter with its bit 1 forced (mutant 93) starts the weights request one ring cycle
   earlier after a ring reset. The request has still been low for two ring cycles, and the interface
   bounds the exchange only from above, so the outputs change only within what it allows.

@@ -27,6 +27,7 @@ pass-5          sign-off        +14.2      0           +1.6       0         0   
 eco-route       ECO, pass-5     +14.1      0           +1.7       0         0      260.1 x 104.2
 pass-6          sign-off        +7.1       0           +3.2       0         0      260.1 x 104.2
 pass-7          sign-off        +7.1       0           +3.2       0         0      260.1 x 104.2
+pass-8          sign-off        +5.5       0           +3.0       0         0      260.1 x 104.2
 ==============  ==============  =========  ==========  =========  ========  =====  ==============
 
 WNS, TNS and hold are read on the placed database for the trial runs, and after the tree's setup
@@ -50,5 +51,7 @@ pass-5's ECO database: its figures are the flow's extraction after the second sw
 router's count. For pass-6, the closing run of release 1.2, they are sign-off's, as for pass-4; its
 verdict is SIGNOFF PASS, and its TNS is the flow's own after the ECO. pass-7 is one ``make
 signoff`` from a fresh clone of the release-1.2 commit; the files of it that were compared (netlists,
-routed databases, DEF, boundary model) are pass-6's byte for byte, and so are its figures. Each run has its own record, except place-3, the CI flow's placement at commit 8d7898f (slice gates
+routed databases, DEF, boundary model) are pass-6's byte for byte, and so are its figures. pass-8, the
+closing run of release 1.3, is one ``make signoff`` from a fresh clone after the crossings were mended
+(RTL change); its figures are sign-off's, as for pass-4, and its TNS is the flow's own after the ECO. Each run has its own record, except place-3, the CI flow's placement at commit 8d7898f (slice gates
 without a reset term), whose figures are the placement step's own closing lines.
