@@ -106,19 +106,35 @@ fourstate:
 	cat $(FOURSTATE_DIR)/smem.log; \
 	test $$status -eq 0 && grep -q '^FOURSTATE PASS' $(FOURSTATE_DIR)/smem.log
 
-# The store port's ready flop without its reset must fail the check at st_ready.
-fourstate-fails:
-	@mkdir -p $(FOURSTATE_DIR)
-	sed "/ready_q <= 1'b0;/d" rtl/smem_store_port.sv > $(FOURSTATE_DIR)/smem_store_port.sv
-	@if cmp -s rtl/smem_store_port.sv $(FOURSTATE_DIR)/smem_store_port.sv; then \
-	  echo "fourstate-fails: the patch changed nothing"; exit 1; fi
-	$(call fourstate_build,unreset,$(subst rtl/smem_store_port.sv,$(FOURSTATE_DIR)/smem_store_port.sv,$(RTL_FILES)))
-	@if vvp -n $(FOURSTATE_DIR)/unreset.vvp > $(FOURSTATE_DIR)/unreset.log 2>&1; then \
-	  cat $(FOURSTATE_DIR)/unreset.log; echo "fourstate-fails: the check passed a ready flop without reset"; exit 1; fi
-	@cat $(FOURSTATE_DIR)/unreset.log
-	@grep -q '^FOURSTATE FAIL' $(FOURSTATE_DIR)/unreset.log && grep -q '^unknown st_ready' $(FOURSTATE_DIR)/unreset.log \
-	  || { echo "fourstate-fails: the bench failed, but not at st_ready"; exit 1; }
-	@echo "fourstate-fails: the check failed as it must"
+# Each case removes one reset from a copy of a unit and must fail the check at the named output:
+# the store port's ready flop at st_ready, and the ring stage's skid flag at ring_out_valid, which
+# stays unknown through the reset only because the next hop holds ring_out_ready low until then.
+FOURSTATE_FAIL_CASES = store_ready ring_skid
+fourstate_unit_store_ready = smem_store_port
+fourstate_patch_store_ready = /ready_q <= 1'b0;/d
+fourstate_output_store_ready = st_ready
+fourstate_unit_ring_skid = smem_ring_slave
+fourstate_patch_ring_skid = /main_valid <= 1'b0;/{n;/skid_valid <= 1'b0;/d}
+fourstate_output_ring_skid = ring_out_valid
+
+fourstate-fails: $(foreach case,$(FOURSTATE_FAIL_CASES),fourstate-fails-$(case))
+	@echo "fourstate-fails: the check failed as it must in every case"
+
+define fourstate_fail_rule
+fourstate-fails-$(1):
+	@mkdir -p $(FOURSTATE_DIR)/$(1)
+	sed "$(fourstate_patch_$(1))" rtl/$(fourstate_unit_$(1)).sv > $(FOURSTATE_DIR)/$(1)/$(fourstate_unit_$(1)).sv
+	@lines=$$$$(diff rtl/$(fourstate_unit_$(1)).sv $(FOURSTATE_DIR)/$(1)/$(fourstate_unit_$(1)).sv | grep -c '^<'); \
+	  if [ "$$$$lines" != 1 ]; then echo "fourstate-fails-$(1): the patch removed $$$$lines lines, not 1"; exit 1; fi
+	$$(call fourstate_build,$(1)/unreset,$$(subst rtl/$(fourstate_unit_$(1)).sv,$(FOURSTATE_DIR)/$(1)/$(fourstate_unit_$(1)).sv,$$(RTL_FILES)))
+	@if vvp -n $(FOURSTATE_DIR)/$(1)/unreset.vvp > $(FOURSTATE_DIR)/$(1)/unreset.log 2>&1; then \
+	  cat $(FOURSTATE_DIR)/$(1)/unreset.log; echo "fourstate-fails-$(1): the check passed a flop without reset"; exit 1; fi
+	@cat $(FOURSTATE_DIR)/$(1)/unreset.log
+	@grep -q '^FOURSTATE FAIL' $(FOURSTATE_DIR)/$(1)/unreset.log && grep -q '^unknown $(fourstate_output_$(1)) ' $(FOURSTATE_DIR)/$(1)/unreset.log \
+	  || { echo "fourstate-fails-$(1): the bench failed, but not at $(fourstate_output_$(1))"; exit 1; }
+	@echo "fourstate-fails-$(1): the check failed at $(fourstate_output_$(1)) as it must"
+endef
+$(foreach case,$(FOURSTATE_FAIL_CASES),$(eval $(call fourstate_fail_rule,$(case))))
 
 vt-share:
 	@mkdir -p $(VT_DIR)

@@ -579,7 +579,9 @@ Run or check       Covers
                    cycle after it, and the same first grant in all 16 arbiters after a reset,
                    whatever the grants before it
 ``ring_reset``     the same for the ring domain, and no new weights in force before the earliest cycle
-                   that the ring reset's release, the two-cycle hold-off and the synchroniser allow
+                   that the ring reset's release, the two-cycle hold-off and the synchroniser allow;
+                   a ring reset while a stalled next hop leaves one or two packets in the ring
+                   stage, after which no packet leaves until a new one is taken
 ``ring``           register access, errors, forwarding and back-pressure
 ``arbitration``    in every macro at weights (0, 0, 2) and (1, 1, 13), each copy port against store
                    beats of eight rows with every completion at the cycle that the weighted turns give,
@@ -592,7 +594,8 @@ gate level         the testbench on the synthesised and the final netlist
 coverage, mutants  mutants from the first landing whose testbench passes, coverage from RTL freeze (both
                    in CI)
 own scripts        scan shift simulation through every chain, four-state Icarus simulation (no control
-                   output unknown after reset), SLVT share at most 32%, and the floorplan check
+                   output unknown after reset, with the next hop holding ``ring_out_ready`` low until the
+                   reset pins rise), SLVT share at most 32%, and the floorplan check
                    (frozen outline, utilization, halos, macro orientation, pin order and sides,
                    routing layers, chain balance). Port-register skew and insertion delay are
                    sign-off's own clocks check, so no script repeats them.

@@ -337,6 +337,7 @@ module smem_tb;
   int ring_pushed = 0;
   int ring_taken = 0;
   bit ring_backpressure = 0;
+  bit ring_stall = 0;                        // the next hop holds ring_out_ready low
   bit ring_stream = 0;
 
   function automatic logic [47:0] ring_packet(logic [4:0] node, logic [1:0] kind, logic error,
@@ -355,7 +356,7 @@ module smem_tb;
   always begin
     @(posedge ring_clk);
     #2500;
-    ring_out_ready = ring_backpressure ? random_below(10) >= 4 : 1'b1;
+    ring_out_ready = ring_stall ? 1'b0 : ring_backpressure ? random_below(10) >= 4 : 1'b1;
     if (ring_stream && ring_queue.size() < 2) begin
       ring_queue.push_back(random_below(2) == 0 ? foreign_packet() : ring_packet(NODE, 2'd0, 1'b0, WEIGHTS, '0));
       ring_pushed++;
@@ -1195,6 +1196,11 @@ module smem_tb;
     section("Counters after a ring reset in mid-traffic");
     for (int pattern = 0; pattern < 3; pattern++)
       counters_after_ring_reset(4 * pattern + 1, pattern);
+
+    section("A ring reset drops the packets that a stalled next hop left in the ring stage");
+    ring_reset_full_stage(2, 3);
+    ring_reset_full_stage(2, -1);
+    ring_reset_full_stage(1, -1);
 
     for (int i = 0; i < 40; i++) begin
       ring_read(STATUS, status);
@@ -2378,6 +2384,109 @@ module smem_tb;
     $display("%s: release in cycle %0d, snapshot first seen in cycle %0d (%.1f ring cycles), %0d counter reads of 0 before it and %0d fresh after it, final count %0d",
              label, release_cycle, arrival, real'(arrival - release_cycle) * clock_period / (2.0 * ring_half_period),
              zero, fresh, final_count);
+  endtask
+
+  // A RING RESET WITH THE RING STAGE FULL
+  // The next hop holds ring_out_ready low while the ring takes one or two packets: the first waits at
+  // ring_out and the second in the stage behind it, after which ring_in_ready stays low. The ring is
+  // then reset with the packets held. The next hop is ready again from a given ring edge after
+  // ring_rst_n falls (the third, one after the internal reset has asserted) or, with -1, from the
+  // edge after ring_in_ready rises again. A ring reset drops the packets in the stage, so from the
+  // second ring edge after the fall, where the internal reset asserts, ring_out_valid must stay low
+  // until the ring takes a new packet. A read then gets the only response, with WEIGHTS at 0.
+  localparam int FULL_STAGE_RESET_RING = 8;  // ring cycles with ring_rst_n low
+  localparam int FULL_STAGE_QUIET_RING = 12; // ring cycles watched after ring_in_ready rises
+
+  task automatic ring_reset_full_stage(int packets, int ready_edge);
+    string held = packets == 1 ? "1 packet" : $sformatf("%0d packets", packets);
+    string label = $sformatf("ring reset with %s held in the ring stage, next hop ready %s", held,
+                             ready_edge < 0 ? "after the release" : $sformatf("from ring edge %0d after the fall", ready_edge));
+    int taken_before = ring_taken;
+    int start = u_model.cycle;
+    int watched = 0;
+    int release_wait = 0;
+    int leaves = 0;
+    int first_leave = -1;
+    bit stuck = 0;
+    logic [31:0] value;
+
+    wait_idle();
+    ring_stall = 1;
+    ring_queue.push_back(ring_packet(NODE, 2'd0, 1'b0, STATUS, '0));
+    ring_pushed++;
+    if (packets == 2) begin
+      ring_queue.push_back(foreign_packet());
+      ring_pushed++;
+    end
+    while (ring_taken < taken_before + packets) begin
+      step();
+      if (u_model.cycle - start > 400) begin
+        fail($sformatf("%s: the ring took %0d of the %0d packets", label, ring_taken - taken_before, packets));
+        ring_stall = 0;
+        return;
+      end
+    end
+    repeat (2) @(posedge ring_clk);
+    @(negedge ring_clk);
+    if (ring_out_valid !== 1'b1 || ring_in_ready !== (packets == 1 ? 1'b1 : 1'b0))
+      fail($sformatf("%s: before the reset ring_out_valid is %b and ring_in_ready %b, so the stage does not hold %s",
+                     label, ring_out_valid, ring_in_ready, held));
+
+    // ring_rst_n falls a quarter of a ring cycle after the negative edge, between ring edges
+    #(ring_half_period * 0.5);
+    ring_rst_n = 0;
+    fork
+      begin
+        repeat (FULL_STAGE_RESET_RING) @(posedge ring_clk);
+        #(ring_half_period * 0.3);
+        ring_rst_n = 1;
+      end
+      begin
+        if (ready_edge >= 0) begin
+          repeat (ready_edge) @(posedge ring_clk);
+          ring_stall = 0;
+        end
+      end
+      begin
+        // From the negative edge after the second ring edge, until ring_in_ready is high after the release
+        repeat (2) @(posedge ring_clk);
+        do begin
+          @(negedge ring_clk);
+          if (ring_out_valid !== 1'b0) begin
+            if (leaves == 0)
+              first_leave = watched;
+            leaves++;
+          end
+          watched++;
+          if (ring_rst_n)
+            release_wait++;
+          if (release_wait > 16)
+            stuck = 1;
+        end while (!stuck && !(ring_rst_n && ring_in_ready === 1'b1));
+      end
+    join
+    ring_stall = 0;
+    if (stuck) begin
+      fail($sformatf("%s: ring_in_ready still low 16 ring cycles after ring_rst_n rose", label));
+      return;
+    end
+    for (int k = 0; k < FULL_STAGE_QUIET_RING; k++) begin
+      @(negedge ring_clk);
+      if (ring_out_valid !== 1'b0) begin
+        if (leaves == 0)
+          first_leave = watched;
+        leaves++;
+      end
+      watched++;
+    end
+    if (leaves != 0)
+      fail($sformatf("%s: ring_out_valid high in %0d of the %0d ring cycles watched from the internal reset, first in the %0dth, with no packet taken since the reset",
+                     label, leaves, watched, first_leave + 1));
+    ring_read(WEIGHTS, value);
+    if (value != 0)
+      fail($sformatf("%s: WEIGHTS read %03h after the reset", label, value));
+    $display("%s: ring_in_ready high %0d ring cycles after ring_rst_n rose, ring_out_valid high in %0d of the %0d ring cycles watched, WEIGHTS read %03h",
+             label, release_wait, leaves, watched, value);
   endtask
 
   task automatic run_arbitration();

@@ -20,7 +20,9 @@ module smem_fourstate_tb;
 
   // INPUTS
   // Every input holds a known value from time 0. The valids stay high, so traffic starts at the
-  // first cycle in which each port is ready.
+  // first cycle in which each port is ready. The next hop of the ring holds ring_out_ready low until
+  // the reset pins rise, so that the ring stage cannot empty itself before its reset, as it would
+  // with ring_out_ready high.
   logic           scan_en = 1'b0;
   logic [15:0]    scan_in = '0;
   logic           ret0_valid = 1'b1;
@@ -44,7 +46,7 @@ module smem_fourstate_tb;
   logic           ring_in_valid = 1'b1;
   logic [47:0]    ring_in_packet = {5'd19, 2'd0, 1'b0, 8'h04, 32'h0};   // read of STATUS
   logic [4:0]     ring_in_node = 5'd19;
-  logic           ring_out_ready = 1'b1;
+  logic           ring_out_ready = 1'b0;
 
   // OUTPUTS
   logic [15:0]    scan_out;
@@ -136,6 +138,7 @@ module smem_fourstate_tb;
     #1300;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
+    ring_out_ready = 1'b1;
     repeat (RUN_RING_CYCLES) @(posedge ring_clk);
     @(negedge ring_clk);
     #1;

@@ -118,7 +118,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the turn-bound search and the four-state reset simulation with its failing case, then
+It runs the turn-bound search and the four-state reset simulation with its two failing cases, then
 `signoff run signoff/smem.toml --only lock,design,bench,mutants,coverage` and, side by side, the flow
 through placement (`make place`), the floorplan check with its failing case, and
 `signoff run --early` on the placed database. It takes about 15 minutes.
