@@ -28,6 +28,7 @@ eco-route       ECO, pass-5     +14.1      0           +1.7       0         0   
 pass-6          sign-off        +7.1       0           +3.2       0         0      260.1 x 104.2
 pass-7          sign-off        +7.1       0           +3.2       0         0      260.1 x 104.2
 pass-8          sign-off        +5.5       0           +3.0       0         0      260.1 x 104.2
+pass-9          sign-off        +5.5       0           +3.0       0         0      260.1 x 104.2
 ==============  ==============  =========  ==========  =========  ========  =====  ==============
 
 WNS, TNS and hold are read on the placed database for the trial runs, and after the tree's setup
@@ -53,5 +54,7 @@ verdict is SIGNOFF PASS, and its TNS is the flow's own after the ECO. pass-7 is 
 signoff`` from a fresh clone of the release-1.2 commit; the files of it that were compared (netlists,
 routed databases, DEF, boundary model) are pass-6's byte for byte, and so are its figures. pass-8, the
 closing run of release 1.3, is one ``make signoff`` from a fresh clone after the crossings were mended
-(RTL change); its figures are sign-off's, as for pass-4, and its TNS is the flow's own after the ECO. Each run has its own record, except place-3, the CI flow's placement at commit 8d7898f (slice gates
+(RTL change); its figures are sign-off's, as for pass-4, and its TNS is the flow's own after the ECO. pass-9 is one
+``make signoff`` from a fresh clone after the bench gained a ring reset with a full ring stage (no RTL
+or flow change); its sign-off figures and pictures are pass-8's, byte for byte. Each run has its own record, except place-3, the CI flow's placement at commit 8d7898f (slice gates
 without a reset term), whose figures are the placement step's own closing lines.

@@ -66,8 +66,13 @@ The outline is unchanged.
 Release 1.3 is the design and flow of commit 93497db, whose closing `make signoff` from a fresh
 clone (run pass-8, `runs/release-1.3.rst`) gave the figures above. It differs from release 1.2 in the
 ring slave's RTL, the testbench and its model, the crossings' entry in `signoff/smem.toml`, two
-comments in the flow and the pending row. The commits after 93497db change only documents and run
-records, and the git tag `release-1.3` marks the last of them. The flow is release 1.2's, and no
+comments in the flow and the pending row. Commit 1e9e870 adds to the bench a ring reset with the
+ring stage held full, and to the four-state simulation a next hop that holds `ring_out_ready` low
+until the reset pins rise, with a second failing case; it changes no RTL, constraint or flow script.
+Run pass-9, one `make signoff` from a fresh clone of 1e9e870 (`runs/pass-9.rst`), gave `SIGNOFF
+PASS` again with pass-8's figures and pictures, byte for byte. The commits after 1e9e870 change only
+documents and run records, and the git tag `release-1.3.1` marks the last of them; `release-1.3`
+marks the records of pass-8. The flow is release 1.2's, and no
 script of an earlier ECO lies outside it. Release 1.2 (commit 057aaa0, runs pass-6 and pass-7,
 `runs/release-1.2.rst`) had the crossing fault of D13. Release 1.1 (commit fcc841a, run pass-5,
 `runs/release-1.1.rst`) left six pins over the slew limit, and release 1.0 (commit 301ce5e, run
@@ -75,7 +80,7 @@ pass-4, `runs/release-1.0.rst`) missed setup by 6.0 ps at one endpoint.
 
 ## Status
 
-- Passed at sign-off (pass-8): lock, design, bench, coverage, mutants (96.7% and 95.0%, two survivors
+- Passed at sign-off (pass-8, and again in pass-9 with the added bench case): lock, design, bench, coverage, mutants (96.7% and 95.0%, two survivors
   that the plan's Verification section explains), gatesim, size, equiv, rtl, structure, crossings,
   placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, electrical,
   clocks, sdc, constrained, exceptions and goals: `SIGNOFF PASS`. Not applicable: frozen, antenna (the
@@ -83,8 +88,8 @@ pass-4, `runs/release-1.0.rst`) missed setup by 6.0 ps at one endpoint.
 - Missed: the starting utilization (see the targets table), listed in `signoff/pending` as
   `start_utilization`. The outline is frozen, so the miss stays.
 - The project's own checks on the final database pass: floorplan, four-state reset, SLVT share, scan
-  shift through all 16 chains, and the view check at SS and FF, each with its failing case
-  (`runs/release-1.3.rst`).
+  shift through all 16 chains, and the view check at SS and FF, each with its failing cases
+  (`runs/release-1.3.rst`; in pass-9 the four-state check has two, `runs/pass-9.rst`).
 - Thin margins: setup +5.5 ps at SS, hold +3.0 ps at FF. The ECO route needed the last of its four
   attempts (`DRT-1231` three times), so a layout with more delay cells could stop the run there.
 - The integration note (`doc/integration.rst`) quotes run pass-8, from `make integration-figures` in
